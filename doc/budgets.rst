@@ -1,0 +1,220 @@
+Partition port budgets
+======================
+
+The bank and control partitions are hardened apart from the top, so each one is timed against
+delays at its ports that stand for the logic and wire on the other side of its edge. Almost every
+signal between the levels runs from a register in one block to a register in the next: the command
+bus, the status buses, the responses, the write bus and the BIST bus. We split the 1111 ps period of
+each such path into three shares:
+
+* the launch share, from the clock edge through the sending block to its edge,
+* the wire share, across the top between the two edges, with its repeaters,
+* the capture share, from the receiving edge to the setup of the register behind it.
+
+The three add up to 1111 ps. The sending partition gets an output delay of wire plus capture, and
+the receiving partition an input delay of launch plus wire. Each partition takes the 35 ps setup
+uncertainty out of its own share, while the flat path pays it once, so a path that meets both
+partition budgets has 35 ps in hand when the levels are timed together. Every delay counts from the
+mean clock arrival at the partition's registers, and every minimum delay is 0.
+
+Wire shares
+-----------
+
+The wire shares follow the floorplan of the top (the four banks in a row above a 45 um south band,
+control at the centre of the south edge, the BIST controller and register block in the north
+band). On M4 and M6 a repeated wire costs about 50 ps per 100 um at the slow corner, and on M7 over
+the banks about 30 ps, buffers included. Each share below is about twice that estimate for the
+longest route, because the top also pays for fanout and for detours round the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Longest run
+     - Estimate
+     - Wire share
+   * - control to the farthest bank (command bus, broadcast to four)
+     - 250 um
+     - 150 ps
+     - 511 ps
+   * - farthest bank to control (status)
+     - 250 um
+     - 125 ps
+     - 361 ps
+   * - farthest bank to the return register beside control (responses)
+     - 350 um
+     - 175 ps
+     - 361 ps plus the four-way select
+   * - write buffer beside control to the farthest bank (write bus)
+     - 350 um
+     - 175 ps
+     - 511 ps
+   * - north band to control, over the banks on M7 (queries, errors, BIST)
+     - 450 um
+     - 135 ps
+     - 350 to 511 ps
+
+Bank partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Far end
+     - Bank share
+     - Delay at the bank
+   * - ``cmd_*``
+     - in
+     - control issue register
+     - 300 ps
+     - 811 ps
+   * - ``wbus_*``
+     - in
+     - top write bus register
+     - 300 ps
+     - 811 ps
+   * - ``bist_run`` to ``bist_clear``
+     - in
+     - top BIST controller
+     - 300 ps
+     - 811 ps
+   * - ``rst_n``
+     - in
+     - top reset synchronizer
+     - 661 ps
+     - 450 ps
+   * - ``sts_*``
+     - out
+     - control tracker (400 ps)
+     - 350 ps
+     - 761 ps
+   * - ``bresp_*``
+     - out
+     - top return register
+     - 400 ps
+     - 711 ps
+   * - ``bist_fail``
+     - out
+     - top register block
+     - 400 ps
+     - 711 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - top scan ports (445 ps outside the slice)
+     - 511 ps
+     - 600 ps
+
+The bank registers the command, write and BIST buses at its south and north edges, so 300 ps is
+plenty for the port buffer and the setup. The status and response registers sit deeper, beside
+the tag compare and the data pair select, so they get more of the period. The synchronized reset
+fans out to every register of the bank, so the bank keeps most of that period for its own buffer
+tree, and the top gets 450 ps to carry it from the synchronizer at the south centre.
+
+Control partition
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Far end
+     - Control share
+     - Delay at control
+   * - ``req_*`` inputs
+     - in
+     - top request port registers, beside control
+     - 811 ps
+     - 300 ps
+   * - ``req_credit``
+     - out
+     - top request port register
+     - 811 ps
+     - 300 ps
+   * - ``rsp_credit``
+     - in
+     - top response port register
+     - 811 ps
+     - 300 ps
+   * - ``wbuf_lines``, ``wbuf_head_full``
+     - in
+     - top write buffer
+     - 761 ps
+     - 350 ps
+   * - ``wbuf_pop``, ``wbuf_bank``
+     - out
+     - top write buffer and write bus register
+     - 511 ps
+     - 600 ps
+   * - ``ready``
+     - out
+     - top ``wdat_ready`` register
+     - 711 ps
+     - 400 ps
+   * - ``cmd_*``
+     - out
+     - bank command registers
+     - 300 ps
+     - 811 ps
+   * - ``sts_*``
+     - in
+     - bank status registers
+     - 400 ps
+     - 711 ps
+   * - ``qry_valid``, ``qry_kind``, ``qry_addr``, ``qry_qid``
+     - out
+     - north query port registers
+     - 611 ps
+     - 500 ps
+   * - ``qry_credit``, ``qry_rsp_valid``, ``qry_rsp``
+     - in
+     - north query port registers
+     - 611 ps
+     - 500 ps
+   * - ``err_*``, ``pred_drops``
+     - out
+     - register block
+     - 511 ps
+     - 600 ps
+   * - ``err_clear``
+     - in
+     - register block
+     - 511 ps
+     - 600 ps
+   * - ``bist_run`` to ``bist_clear``
+     - in
+     - top BIST controller
+     - 300 ps
+     - 811 ps
+   * - ``bist_fail``
+     - out
+     - top register block
+     - 400 ps
+     - 711 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - top scan ports on the north edge
+     - 361 ps
+     - 750 ps
+
+The request port registers sit in the south strip beside control, so the request and credit
+paths leave control most of the period for the enqueue and credit logic. The query and register
+paths cross the whole slice height, so their wire share is the largest of the control ports. The
+pop and bank select drive the load enable of the 288-bit write bus register, which needs a buffer
+tree in the top, so the top keeps 600 ps of that path.
+
+For example, a command leaves the control issue register and reaches the command register of
+``u_bank0``. Control has 300 ps to its north edge (output delay 811 ps), the top has 511 ps for
+about 250 um of repeated wire and the fanout to four banks, and the bank has 300 ps from its
+south edge to the register (input delay 811 ps).
+
+Modes
+-----
+
+The ``func`` and ``mbist`` modes use the figures above. In ``shift`` the clock is 10 ns and every
+partition delay keeps its share of the period, so each one is multiplied by 10000/1111 (811 ps
+becomes 7300 ps). The scan ports then have 5401 ps (bank) and 6751 ps (control) outside the
+partition, which covers the 3000 ps that the top's scan ports are given in that mode plus the wire.
+``mbist_en`` and ``scan_en`` are held by case analysis in every mode and have no budget.

@@ -1,0 +1,107 @@
+# Bank partition constraints, one file for the modes func, mbist and shift (SIGNOFF_MODE)
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func mbist shift}} {
+    error "SIGNOFF_MODE must be func, mbist or shift, not '$mode'"
+}
+
+# Clock
+set clk_period [expr {$mode eq "shift" ? 10000 : 1111}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The data and tag SRAM models have a typical view only, so they take twice the cell derate.
+set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -cell_delay -early 0.90 $typical_only
+set_timing_derate -cell_delay -late 1.10 $typical_only
+set_timing_derate -cell_check -early 1.10 $typical_only
+set_timing_derate -cell_check -late 1.10 $typical_only
+
+# Test mode pins
+# mbist_en and scan_en come from static top ports, so each mode holds them by case analysis.
+switch $mode {
+    func {
+        # functional traffic, test multiplexers and scan muxes off
+        set_case_analysis 0 [get_ports mbist_en]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    mbist {
+        # macros driven by the BIST bus, scan muxes off
+        set_case_analysis 1 [get_ports mbist_en]
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # scan chains shifting at 100 MHz, macros on their functional inputs
+        set_case_analysis 0 [get_ports mbist_en]
+        set_case_analysis 1 [get_ports scan_en]
+    }
+}
+
+# Port drivers and loads
+if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Budget helper
+# Sign-off loads it ahead of this file. Other tools take it from SIGNOFF_HOME, or else from beside
+# the sign-off command on the path.
+if {[info commands at_mean_arrival] eq ""} {
+    if {[info exists ::env(SIGNOFF_HOME)]} {
+        set helper_home $::env(SIGNOFF_HOME)
+    } else {
+        set helper_home [file dirname [file normalize [file join [auto_execok signoff] ..]]]
+    }
+    source [file join $helper_home sdc.tcl]
+}
+set core [at_mean_arrival clk]
+
+# Port budgets
+# Each figure is the time taken outside the bank at 1111 ps, as derived in doc/budgets.rst. In
+# shift mode they keep their share of the longer period.
+set scale [expr {$clk_period / 1111.0}]
+
+proc input_budget {ports outside} {
+    upvar core core scale scale
+    set_input_delay {*}$core -max [expr {round($outside * $scale)}] $ports
+    set_input_delay {*}$core -min 0 $ports
+}
+
+proc output_budget {ports outside} {
+    upvar core core scale scale
+    set_output_delay {*}$core -max [expr {round($outside * $scale)}] $ports
+    set_output_delay {*}$core -min 0 $ports
+}
+
+# Synchronized reset, from the top
+input_budget [get_ports rst_n] 450
+
+# Command bus, from the control issue register
+input_budget [get_ports cmd_*] 811
+
+# Status, to the control tracker
+output_budget [get_ports sts_*] 761
+
+# Responses, to the top return register
+output_budget [get_ports bresp_*] 711
+
+# Write bus, from the top write buffer
+input_budget [get_ports wbus_*] 811
+
+# BIST bus and fail bits, from and to the top BIST controller and register block
+input_budget [get_ports {bist_run bist_session* bist_we bist_re bist_addr* bist_wbit bist_check bist_expect bist_clear}] 811
+output_budget [get_ports bist_fail*] 711
+
+# Scan chains, to and from the top scan ports
+input_budget [get_ports scan_in*] 600
+output_budget [get_ports scan_out*] 600
