@@ -54,15 +54,14 @@ if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
 set_load 5 [all_outputs]
 
 # Budget helper
-# Sign-off loads it ahead of this file. Other tools take it from SIGNOFF_HOME, or else from beside
-# the sign-off command on the path.
+# Sign-off loads it ahead of this file, and the router takes it from beside the sign-off command.
+# Synthesis reads this file confined, with no clock tree, where the helper gives the bare clock.
 if {[info commands at_mean_arrival] eq ""} {
-    if {[info exists ::env(SIGNOFF_HOME)]} {
-        set helper_home $::env(SIGNOFF_HOME)
+    if {[info commands auto_execok] ne ""} {
+        source [file join [file dirname [file normalize [file join [auto_execok signoff] ..]]] sdc.tcl]
     } else {
-        set helper_home [file dirname [file normalize [file join [auto_execok signoff] ..]]]
+        proc at_mean_arrival {clock} { list -clock $clock }
     }
-    source [file join $helper_home sdc.tcl]
 }
 set core [at_mean_arrival clk]
 
