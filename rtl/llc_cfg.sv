@@ -118,7 +118,7 @@ module llc_cfg
     .data_out(request_seen)
   );
 
-  assign start = request_seen & !taken_q & rst_n & ready_q;
+  assign start = request_seen & !taken_q & ready_q;
 
   // These three flops have no reset. A core reset must neither repeat an access
   // that was taken before it nor drop the acknowledge of one; they clear when

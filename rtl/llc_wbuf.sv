@@ -1,8 +1,9 @@
 // The write data buffer holds eight beats (four lines) from the write data port
-// in arrival order, each entry on its own gated clock. The bus register always
-// holds beat 0 of the head line, so a WRITE or COMMIT pop from control puts that
-// beat on the shared write bus in the cycle the pop is seen and beat 1 in the
-// next; a pop with no bank selected drops the line.
+// in arrival order, each entry on its own gated clock. Two registers keep a copy
+// of the head line, so a WRITE or COMMIT pop from control puts beat 0 on the
+// shared write bus in the cycle the pop is seen and beat 1 in the next, and a
+// pop with no bank selected drops the line. The copy is refreshed in the cycle
+// after a pop, so control must leave a cycle free after every pop.
 
 module llc_wbuf
   import llc_pkg::*;
@@ -39,7 +40,6 @@ module llc_wbuf
 
   logic [2:0]        tail_q;
   logic [1:0]        head_q;
-  logic [1:0]        head_next;
   logic [3:0]        count_q;
   logic [3:0]        count_next;
 
@@ -50,13 +50,17 @@ module llc_wbuf
   logic [BE_W-1:0]   entry_be [BEATS];
   logic [BEATS-1:0]  entry_full;
 
-  logic              drive;
-  logic              head_store;
+  logic              store_head0;
+  logic              store_head1;
+  logic              moved_q;
   logic [BANKS-1:0]  second_bank_q;
-  logic              bus_enable;
-  logic              bus_clk;
-  logic [BEAT_W-1:0] bus_data_q;
-  logic [BE_W-1:0]   bus_be_q;
+  logic              second_q;
+  logic              head_enable;
+  logic              head_clk;
+  logic [BEAT_W-1:0] head0_data_q;
+  logic [BE_W-1:0]   head0_be_q;
+  logic [BEAT_W-1:0] head1_data_q;
+  logic [BE_W-1:0]   head1_be_q;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -88,8 +92,6 @@ module llc_wbuf
     end
   end
 
-  assign head_next = head_q + {1'b0, wbuf_pop};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail_q <= '0;
@@ -100,7 +102,9 @@ module llc_wbuf
       if (store) begin
         tail_q <= tail_q + 3'd1;
       end
-      head_q <= head_next;
+      if (wbuf_pop) begin
+        head_q <= head_q + 2'd1;
+      end
       count_q <= count_next;
       // A beat may be taken while ready is high and then wait a cycle in the
       // port register, so ready falls while fewer than two beats are free.
@@ -133,43 +137,51 @@ module llc_wbuf
     assign entry_full[entry] = full_q;
   end
 
-  // Bus register: beat 1 after a pop, else beat 0 of the next head line
-  assign drive = wbuf_pop & (|wbuf_bank);
-  assign head_store = store & (tail_q == {head_next, 1'b0});
-  assign bus_enable = wbuf_pop | head_store | (|second_bank_q);
+  // Head line registers, refreshed after every arrival and every pop
+  assign store_head0 = store & (tail_q == {head_q, 1'b0});
+  assign store_head1 = store & (tail_q == {head_q, 1'b1});
+  assign head_enable = store | moved_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      moved_q <= 1'b0;
       second_bank_q <= '0;
+      second_q <= 1'b0;
     end else begin
-      second_bank_q <= drive ? wbuf_bank : '0;
+      moved_q <= wbuf_pop;
+      second_bank_q <= wbuf_pop ? wbuf_bank : '0;
+      second_q <= wbuf_pop & (|wbuf_bank);
     end
   end
 
-  llc_clock_gate u_bus_gate (
+  llc_clock_gate u_head_gate (
     .clk(clk),
-    .enable(bus_enable),
-    .gated_clk(bus_clk)
+    .enable(head_enable),
+    .gated_clk(head_clk)
   );
 
-  always_ff @(posedge bus_clk) begin
-    if (drive) begin
-      bus_data_q <= entry_data[{head_q, 1'b1}];
-      bus_be_q <= entry_be[{head_q, 1'b1}];
-    end else if (head_store) begin
-      bus_data_q <= wdat_data_q;
-      bus_be_q <= wdat_be_q;
+  always_ff @(posedge head_clk) begin
+    if (store_head0) begin
+      head0_data_q <= wdat_data_q;
+      head0_be_q <= wdat_be_q;
     end else begin
-      bus_data_q <= entry_data[{head_next, 1'b0}];
-      bus_be_q <= entry_be[{head_next, 1'b0}];
+      head0_data_q <= entry_data[{head_q, 1'b0}];
+      head0_be_q <= entry_be[{head_q, 1'b0}];
+    end
+    if (store_head1) begin
+      head1_data_q <= wdat_data_q;
+      head1_be_q <= wdat_be_q;
+    end else begin
+      head1_data_q <= entry_data[{head_q, 1'b1}];
+      head1_be_q <= entry_be[{head_q, 1'b1}];
     end
   end
 
   // The bank registers wbus at its edge in the cycle after control's pop
   // register, so the valid of beat 0 is the pop itself, not a copy of it.
   assign wbus_valid = second_bank_q | (wbuf_bank & {BANKS{wbuf_pop}});
-  assign wbus_data = bus_data_q;
-  assign wbus_be = bus_be_q;
+  assign wbus_data = second_q ? head1_data_q : head0_data_q;
+  assign wbus_be = second_q ? head1_be_q : head0_be_q;
 
   assign wdat_ready = ready_q;
   assign wbuf_lines = count_q[3:1];

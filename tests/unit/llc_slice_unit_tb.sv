@@ -359,6 +359,94 @@ module llc_slice_unit_tb;
     end
   endtask
 
+  // Write buffer alone, against a queue model
+  logic              unit_ready = 1'b0;
+  logic              unit_valid = 1'b0;
+  logic [BEAT_W-1:0] unit_data = '0;
+  logic [BE_W-1:0]   unit_be = '0;
+  logic              unit_wdat_ready;
+  logic [2:0]        unit_lines;
+  logic              unit_head_full;
+  logic              unit_pop = 1'b0;
+  logic [BANKS-1:0]  unit_bank = '0;
+  logic [BANKS-1:0]  unit_bus_valid;
+  logic [BEAT_W-1:0] unit_bus_data;
+  logic [BE_W-1:0]   unit_bus_be;
+
+  llc_wbuf u_unit_wbuf (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ready(unit_ready),
+    .wdat_valid(unit_valid),
+    .wdat_data(unit_data),
+    .wdat_be(unit_be),
+    .wdat_ready(unit_wdat_ready),
+    .wbuf_lines(unit_lines),
+    .wbuf_head_full(unit_head_full),
+    .wbuf_pop(unit_pop),
+    .wbuf_bank(unit_bank),
+    .wbus_valid(unit_bus_valid),
+    .wbus_data(unit_bus_data),
+    .wbus_be(unit_bus_be)
+  );
+
+  task automatic test_wbuf_random();
+    logic [BEAT_W+BE_W-1:0] sent [$];
+    logic [BEAT_W+BE_W-1:0] line [2];
+    logic [BANKS-1:0] last_bank = '0;
+    int sent_beats = 0;
+    int popped_lines = 0;
+    int bus_beats = 0;
+    int quiet = 0;
+    unit_ready = 1'b1;
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      logic offered;
+      @(negedge clk);
+      unit_valid = ($urandom % 3) != 0;
+      unit_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      unit_be = ($urandom % 4 == 0) ? BE_W'($urandom) : '1;
+      offered = unit_wdat_ready;
+
+      // Pops at least two cycles apart, a fifth of them dropped
+      unit_pop = quiet >= 1 && unit_lines != 3'd0 && ($urandom % 2 == 0);
+      unit_bank = !unit_pop ? '0 : ($urandom % 5 == 0) ? '0 : BANKS'(1 << ($urandom % BANKS));
+      #1;
+
+      // Bus against the model
+      if (unit_pop) begin
+        line[0] = sent.pop_front();
+        line[1] = sent.pop_front();
+        popped_lines++;
+        if (unit_head_full !== ((&line[0][BE_W-1:0]) & (&line[1][BE_W-1:0]))) fail("head full flag");
+        if (|unit_bank) begin
+          if (unit_bus_valid !== unit_bank || {unit_bus_data, unit_bus_be} !== line[0]) fail($sformatf("beat 0 of line %0d", popped_lines));
+          bus_beats++;
+        end else if (unit_bus_valid !== '0) begin
+          fail("bus valid on a dropped line");
+        end
+      end else if (|last_bank) begin
+        if (unit_bus_valid !== last_bank || {unit_bus_data, unit_bus_be} !== line[1]) fail($sformatf("beat 1 of line %0d", popped_lines));
+        bus_beats++;
+      end else if (unit_bus_valid !== '0) begin
+        fail("bus valid without a pop");
+      end
+      last_bank = unit_bank;
+      quiet = unit_pop ? 0 : quiet + 1;
+
+      @(posedge clk);
+      if (unit_valid && offered) begin
+        sent.push_back({unit_data, unit_be});
+        sent_beats++;
+      end
+      if (sent.size() > 2 * WBUF_LINES) fail("buffer overrun");
+    end
+    @(negedge clk);
+    unit_valid = 1'b0;
+    unit_pop = 1'b0;
+    unit_bank = '0;
+    $display("write buffer alone: %0d beats in, %0d lines popped, %0d bus beats", sent_beats, popped_lines, bus_beats);
+  endtask
+
   initial begin
     string pattern;
     logic fault;
@@ -381,6 +469,7 @@ module llc_slice_unit_tb;
       test_write_across_reset();
       test_cfg_reset();
       test_wbuf();
+      test_wbuf_random();
     end
     test_bist(fault);
     if (errors == 0) $display("UNIT PASS");
