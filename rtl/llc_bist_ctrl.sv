@@ -1,8 +1,8 @@
 // The BIST controller runs March C- over every macro of the slice, one
-// operation per cycle, in five sessions: data macros 4s to 4s+3 of every bank
-// in session s (256 rows), then the tag, predictor and history macros (64 rows).
-// It clears the collars' fail bits first and waits for the bus pipeline to drain
-// after each session, so the fail bits are final when done is set.
+// operation per cycle. Session s (0 to 3) tests data macros 4s to 4s+3 of every
+// bank over 256 rows, and session 4 the tag, predictor and history macros over
+// 64 rows. It clears the collars' fail bits first and lets the bus pipeline
+// drain after each session, so the fail bits are final when done is set.
 
 module llc_bist_ctrl
   import llc_pkg::*;
@@ -67,7 +67,6 @@ module llc_bist_ctrl
   logic              re_q;
   logic [7:0]        addr_q;
   logic              wbit_q;
-  logic              check_q;
   logic              expect_q;
   logic              clear_q;
 
@@ -141,10 +140,6 @@ module llc_bist_ctrl
             end
           end
         end
-
-        default: begin
-          state_q <= IDLE;
-        end
       endcase
 
       if (state_q != IDLE) begin
@@ -159,13 +154,11 @@ module llc_bist_ctrl
       run_q <= 1'b0;
       we_q <= 1'b0;
       re_q <= 1'b0;
-      check_q <= 1'b0;
       clear_q <= 1'b0;
     end else begin
       run_q <= (state_q != IDLE);
       we_q <= march_write;
       re_q <= march_read;
-      check_q <= march_read;
       clear_q <= (state_q == CLEAR);
     end
   end
@@ -188,7 +181,8 @@ module llc_bist_ctrl
   assign bist_re = re_q;
   assign bist_addr = addr_q;
   assign bist_wbit = wbit_q;
-  assign bist_check = check_q;
+  // Every March C- read is compared
+  assign bist_check = re_q;
   assign bist_expect = expect_q;
   assign bist_clear = clear_q;
   assign fail = fail_q;

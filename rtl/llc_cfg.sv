@@ -1,9 +1,9 @@
 // The register block answers the four-phase cfg_req/cfg_ack handshake in
-// cfg_clk and does every access in clk. The cfg side holds address and data,
-// raises a request flag that crosses to clk through a synchronizer, and returns
-// the acknowledge and read data once the clk side's acknowledge has crossed back.
-// The clk side takes each request once, only while it is out of reset and the
-// sweep is over, and neither side's reset makes it take a request twice.
+// cfg_clk and does every access in clk. The cfg side holds address and data and
+// raises a request flag that crosses to clk through a synchronizer, then
+// acknowledges once the clk side's done flag has crossed back. The clk side
+// takes each request once, only after reset and sweep, and neither reset can
+// make it take a request twice.
 
 module llc_cfg
   import llc_pkg::*;

@@ -170,7 +170,9 @@ module llc_slice
     .rst_out_n(cfg_sync_rst_n)
   );
 
-  // Request and credit port registers
+  // Port registers
+  // mbist_en and scan_en are static and held by case analysis, so they reach
+  // the partitions and the BIST controller without a port register.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       req_valid_q <= 1'b0;

@@ -147,6 +147,15 @@ module llc_slice_unit_tb;
     if (dut.err_clear) clear_pulses++;
   end
 
+  // No control output unknown once the first reset has acted
+  logic known_check = 1'b0;
+
+  always @(posedge clk) begin
+    if (known_check && $isunknown({req_credit, wdat_ready, rsp_valid, qry_valid, cfg_ack, ring_out_data, scan_out})) begin
+      fail("unknown control output");
+    end
+  end
+
   // Ring: random words, checked two cycles later, zero while in reset
   logic [287:0] ring_history [2];
   logic         ring_check = 1'b0;
@@ -459,6 +468,7 @@ module llc_slice_unit_tb;
       end
     join_none
     #20000;
+    known_check = 1'b1;
     cfg_rst_n <= 1'b1;
     rst_n <= 1'b1;
     if (!fault) begin
