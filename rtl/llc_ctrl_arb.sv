@@ -100,10 +100,10 @@ module llc_ctrl_arb
   localparam int REQ_FILL_DATA = 3;
   localparam int REQ_OTHER = 4;
 
-  // A pop shows in wbuf_lines two cycles after wbuf_pop rises, counting our edge register.
-  // We count pops of the last three cycles as not yet shown, which costs a little write
-  // bandwidth but holds if the write buffer adds a register stage.
-  localparam int WBUF_LAG = 3;
+  // The write buffer counts a pop at the end of the cycle in which it sees wbuf_pop, and our
+  // edge register adds one more, so the pops of the last two issue cycles are not yet in
+  // wbuf_lines and wbuf_head_full.
+  localparam int WBUF_LAG = 2;
 
   // Booking windows, bit k is the cycle k after issue
   localparam logic [7:0] DATA_SHORT = 8'b0011_0000;
@@ -136,9 +136,14 @@ module llc_ctrl_arb
   logic [SRC_W-1:0]       fifo_src [FIFO_DEPTH];
   logic [ID_W-1:0]        fifo_id [FIFO_DEPTH];
   logic [4:0]             fifo_kind [FIFO_DEPTH];
-  logic [2:0]             fifo_read_ptr;
-  logic [2:0]             fifo_write_ptr;
+  logic [FIFO_DEPTH-1:0] fifo_read_slot;
+  logic [FIFO_DEPTH-1:0] fifo_write_slot;
   logic [2:0]             fifo_count;
+  logic [ADDR_W-1:0]      fifo_head_addr;
+  logic [PC_W-1:0]        fifo_head_pc;
+  logic [SRC_W-1:0]       fifo_head_src;
+  logic [ID_W-1:0]        fifo_head_id;
+  logic [4:0]             fifo_head_kind;
 
   // Booking state
   logic [7:0]             data_busy [BANKS];
@@ -247,13 +252,28 @@ module llc_ctrl_arb
     end
   end
 
+  always_comb begin
+    fifo_head_addr = '0;
+    fifo_head_pc = '0;
+    fifo_head_src = '0;
+    fifo_head_id = '0;
+    fifo_head_kind = '0;
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      fifo_head_addr = fifo_head_addr | (fifo_read_slot[k] ? fifo_addr[k] : '0);
+      fifo_head_pc = fifo_head_pc | (fifo_read_slot[k] ? fifo_pc[k] : '0);
+      fifo_head_src = fifo_head_src | (fifo_read_slot[k] ? fifo_src[k] : '0);
+      fifo_head_id = fifo_head_id | (fifo_read_slot[k] ? fifo_id[k] : '0);
+      fifo_head_kind = fifo_head_kind | (fifo_read_slot[k] ? fifo_kind[k] : '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_from_fifo) begin
-      head_addr <= fifo_addr[fifo_read_ptr];
-      head_pc <= fifo_pc[fifo_read_ptr];
-      head_src <= fifo_src[fifo_read_ptr];
-      head_id <= fifo_id[fifo_read_ptr];
-      head_kind <= fifo_kind[fifo_read_ptr];
+      head_addr <= fifo_head_addr;
+      head_pc <= fifo_head_pc;
+      head_src <= fifo_head_src;
+      head_id <= fifo_head_id;
+      head_kind <= fifo_head_kind;
     end else if (head_from_port) begin
       head_addr <= req_addr;
       head_pc <= req_pc;
@@ -263,29 +283,34 @@ module llc_ctrl_arb
     end
   end
 
+  // One-hot slot pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_read_ptr <= '0;
-      fifo_write_ptr <= '0;
+      fifo_read_slot <= FIFO_DEPTH'(1);
+      fifo_write_slot <= FIFO_DEPTH'(1);
       fifo_count <= '0;
     end else begin
       if (fifo_push) begin
-        fifo_write_ptr <= (fifo_write_ptr == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_write_ptr + 3'd1;
+        fifo_write_slot <= {fifo_write_slot[FIFO_DEPTH-2:0], fifo_write_slot[FIFO_DEPTH-1]};
       end
       if (head_from_fifo) begin
-        fifo_read_ptr <= (fifo_read_ptr == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_read_ptr + 3'd1;
+        fifo_read_slot <= {fifo_read_slot[FIFO_DEPTH-2:0], fifo_read_slot[FIFO_DEPTH-1]};
       end
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(head_from_fifo);
     end
   end
 
+  // The slot at the write pointer is free, so it takes every accepted request and only the
+  // pointer waits for the head decision. This keeps the issue decision off the slot enables.
   always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_addr[fifo_write_ptr] <= req_addr;
-      fifo_pc[fifo_write_ptr] <= req_pc;
-      fifo_src[fifo_write_ptr] <= req_src;
-      fifo_id[fifo_write_ptr] <= req_id;
-      fifo_kind[fifo_write_ptr] <= req_kind;
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      if (accept && fifo_write_slot[k]) begin
+        fifo_addr[k] <= req_addr;
+        fifo_pc[k] <= req_pc;
+        fifo_src[k] <= req_src;
+        fifo_id[k] <= req_id;
+        fifo_kind[k] <= req_kind;
+      end
     end
   end
 
@@ -546,7 +571,7 @@ module llc_ctrl_arb
       event_y_ptag <= tracker_victim_ptag;
       event_pc <= tracker_pc;
       event_set <= {tracker_addr[6:5], tracker_addr[12:11]};
-    end else if (queue_issue) begin
+    end else begin
       event_evict <= 1'b0;
       event_x_ptag <= head_addr[13 +: PTAG_W];
       event_y_ptag <= '0;

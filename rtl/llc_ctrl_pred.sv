@@ -82,6 +82,7 @@ module llc_ctrl_pred
   logic [PTAG_W-1:0]  work_y_ptag;
   logic [PC_W-1:0]    work_pc;
   logic [3:0]         work_set;
+  logic [PTAG_W-1:0]  work_key;
 
   // History set in flops, entry w from macro w[2:1], row w[0]
   logic               entry_valid [RHT_WAYS];
@@ -94,7 +95,6 @@ module llc_ctrl_pred
   logic [RHT_WAYS-1:0] train_up;
   logic [RHT_WAYS-1:0] match_ib;
   logic [RHT_WAYS-1:0] match_vb;
-  logic [PTAG_W-1:0]   match_key;
 
   logic [2:0]          train_next;
   logic [RHT_WAYS-1:0] train_remaining;
@@ -154,12 +154,10 @@ module llc_ctrl_pred
   assign pred_drops = drop_count;
 
   // Tag match over the history set
-  assign match_key = work_evict ? work_y_ptag : work_x_ptag;
-
   always_comb begin
     for (int w = 0; w < RHT_WAYS; w++) begin
-      match_ib[w] = entry_valid[w] & (entry_ib[w] == match_key);
-      match_vb[w] = entry_valid[w] & !work_evict & (entry_vb[w] == match_key);
+      match_ib[w] = entry_valid[w] & (entry_ib[w] == work_key);
+      match_vb[w] = entry_valid[w] & !work_evict & (entry_vb[w] == work_key);
     end
   end
 
@@ -174,7 +172,7 @@ module llc_ctrl_pred
   end
 
   assign train_remaining = train_pending & ~(RHT_WAYS'(1) << counter_entry);
-  assign counter_read = (state == COUNTER_READ) & !fill_read;
+  assign counter_read = (state == COUNTER_READ) & (train_pending != '0) & !fill_read;
 
   // Saturating counter update
   assign counter_old = lpt_read_data[3 * counter_pc[3:0] +: 3];
@@ -233,17 +231,14 @@ module llc_ctrl_pred
         end
 
         MATCH: begin
-          if ((match_ib | match_vb) != '0) begin
-            state <= COUNTER_READ;
-          end else if (work_evict) begin
-            state <= RECORD;
-          end else begin
-            state <= IDLE;
-          end
+          state <= COUNTER_READ;
         end
 
+        // Nothing to train comes only straight after MATCH
         COUNTER_READ: begin
-          if (counter_read) begin
+          if (train_pending == '0) begin
+            state <= work_evict ? RECORD : IDLE;
+          end else if (counter_read) begin
             state <= COUNTER_WRITE;
           end
         end
@@ -281,6 +276,7 @@ module llc_ctrl_pred
       work_y_ptag <= queue_head[4 + PC_W +: PTAG_W];
       work_pc <= queue_head[4 +: PC_W];
       work_set <= queue_head[3:0];
+      work_key <= queue_head[EVENT_W-1] ? queue_head[4 + PC_W +: PTAG_W] : queue_head[4 + PC_W + PTAG_W +: PTAG_W];
     end
   end
 

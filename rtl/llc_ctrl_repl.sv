@@ -336,9 +336,10 @@ module llc_ctrl_repl
       end
     end
 
-    // Request fields
+    // A free entry copies the queue head every cycle, so an allocation needs no load enable
+    // from the issue decision.
     always_ff @(posedge clk) begin
-      if (allocate_here) begin
+      if (state == ENTRY_FREE) begin
         addr <= head_addr;
         pc <= head_pc;
         src <= head_src;
@@ -351,7 +352,7 @@ module llc_ctrl_repl
 
     // Replacement progress
     always_ff @(posedge clk) begin
-      if (allocate_here) begin
+      if (state == ENTRY_FREE) begin
         hazard <= 1'b0;
         victim_valid <= 1'b0;
         exclude <= '0;
@@ -398,9 +399,9 @@ module llc_ctrl_repl
 
     // Age for the debug timeout
     always_ff @(posedge clk) begin
-      if (allocate_here) begin
+      if (state == ENTRY_FREE) begin
         age <= '0;
-      end else if (state != ENTRY_FREE && age != 12'hFFF) begin
+      end else if (age != 12'hFFF) begin
         age <= age + 12'd1;
       end
     end

@@ -585,6 +585,17 @@ module llc_ctrl_unit_tb;
     end
   end
 
+  // No output is unknown once reset has acted
+  int reset_cycles = 0;
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? reset_cycles : reset_cycles + 1;
+    if (reset_cycles > 1 && $isunknown({req_credit, qry_valid, qry_kind, qry_addr, qry_qid, wbuf_pop, wbuf_bank, ready, err_parity, err_timeout, err_protocol, pred_drops,
+                                        cmd_valid, cmd_op, cmd_addr, cmd_src, cmd_id, cmd_full, cmd_way, cmd_touch, cmd_exclude, cmd_epb, cmd_drop, cmd_entry, bist_fail, scan_out})) begin
+      fail("unknown value on an output");
+    end
+  end
+
   // Request credits
   always @(posedge clk) begin
     if (rst_n && req_credit) begin
