@@ -1,9 +1,9 @@
 // The write data buffer holds eight beats (four lines) from the write data port
 // in arrival order, each entry on its own gated clock. Two registers keep a copy
 // of the head line, so a WRITE or COMMIT pop from control puts beat 0 on the
-// shared write bus in the cycle the pop is seen and beat 1 in the next, and a
-// pop with no bank selected drops the line. The copy is refreshed in the cycle
-// after a pop, so control must leave a cycle free after every pop.
+// write bus in the cycle the pop is seen and beat 1 in the next, and a pop with
+// no bank selected drops the line. The copy is refreshed in the cycle after a
+// pop, so control must leave a cycle free after every pop.
 
 module llc_wbuf
   import llc_pkg::*;
@@ -24,7 +24,7 @@ module llc_wbuf
   input  logic              wbuf_pop,
   input  logic [BANKS-1:0]  wbuf_bank,
 
-  // Shared write bus
+  // Write bus to the banks
   output logic [BANKS-1:0]  wbus_valid,
   output logic [BEAT_W-1:0] wbus_data,
   output logic [BE_W-1:0]   wbus_be
