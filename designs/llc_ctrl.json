@@ -53,7 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_bank2.u_data.u_sram_5",
+      "+test=mbist_fault +sram_fault=u_bank2.u_data.g_macro[5].u_sram +fault_bit=41",
       "+test=replace",
       "+test=hazards",
       "+test=core_reset",

@@ -3,15 +3,16 @@
 module llc_clock_gate (
   input  logic clk,
   input  logic enable,
+  input  logic test_enable,
   output logic gated_clk
 );
 
-  // SE is tied low. Scan stitching must tie it to scan_en, or the registers
-  // behind this gate cannot shift.
+  // The test enable opens the gate in scan shift, so the registers behind it
+  // shift with the rest of their chain.
   ICGx1_ASAP7_75t_R u_icg (
     .CLK(clk),
     .ENA(enable),
-    .SE(1'b0),
+    .SE(test_enable),
     .GCLK(gated_clk)
   );
 

@@ -467,6 +467,7 @@ module llc_slice
   llc_wbuf u_wbuf (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ready(ready),
     .wdat_valid(wdat_valid),
     .wdat_data(wdat_data),

@@ -10,6 +10,7 @@ module llc_wbuf
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              ready,
 
   // Write data port
@@ -123,6 +124,7 @@ module llc_wbuf
     llc_clock_gate u_gate (
       .clk(clk),
       .enable(entry_enable[entry]),
+      .test_enable(scan_en),
       .gated_clk(entry_clk[entry])
     );
 
@@ -157,6 +159,7 @@ module llc_wbuf
   llc_clock_gate u_head_gate (
     .clk(clk),
     .enable(head_enable),
+    .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
