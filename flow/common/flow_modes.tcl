@@ -1,0 +1,2 @@
+# Functional and BIST paths in one set of constraints
+unset_case_analysis [get_ports mbist_en]

@@ -1,0 +1,31 @@
+export DESIGN_NAME = llc_bank
+include $(dir $(DESIGN_CONFIG))../common/settings.mk
+LEVEL_DIR = $(PROJECT_DIR)/flow/llc_bank
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+	llc_pkg.sv llc_sram_data.sv llc_sram_tag.sv llc_bank_bist.sv llc_bank_data.sv \
+	llc_bank_victim.sv llc_bank_nru.sv llc_bank_pipe.sv llc_bank.sv)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/llc_bank.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export MACRO_POWER = fakeram_256x128 2.5e-3 fakeram7_64x256 2.0e-3
+
+# Floorplan
+# 54% of the die: (27,694 um2 synthesized + 3,691 flops x 0.073 um2 for the
+# scan flops) / 0.54 = 51,783 um2, over a height of 403.38 um: 382.8 um of
+# data and tag macros and a 20 um south band for the command entry. The
+# rows stop one row short of the north and south edges, where the rail at
+# the edge would get no vias to the straps.
+export DIE_AREA = 0 0 128.358 403.38
+export CORE_AREA = 0 0.27 128.358 403.11
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export PLACE_DENSITY = 0.50

@@ -1,0 +1,2 @@
+# Bank partition
+$(eval $(call partition,llc_bank))

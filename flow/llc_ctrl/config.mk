@@ -1,0 +1,30 @@
+export DESIGN_NAME = llc_ctrl
+include $(dir $(DESIGN_CONFIG))../common/settings.mk
+LEVEL_DIR = $(PROJECT_DIR)/flow/llc_ctrl
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+	llc_pkg.sv llc_rf_lpt.sv llc_rf_rht.sv llc_ctrl_bist.sv llc_ctrl_pred.sv \
+	llc_ctrl_repl.sv llc_ctrl_arb.sv llc_ctrl.sv)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/llc_ctrl.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export MACRO_POWER = fakeregfile_64x64 0.8e-3 fakeregfile_32x46 0.8e-3
+
+# Floorplan
+# 52% of the die: (2,428 um2 synthesized + 3,048 flops x 0.073 um2 for the
+# scan flops) / 0.52 = 5,096 um2, over the 42.12 um height that the top's
+# floorplan gives control. The rows stop one row short of the north and south edges,
+# where the rail at the edge would get no vias to the straps.
+export DIE_AREA = 0 0 120.96 42.12
+export CORE_AREA = 0 0.27 120.96 41.85
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export PLACE_DENSITY = 0.60

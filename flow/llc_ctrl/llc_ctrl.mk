@@ -1,0 +1,2 @@
+# Control partition
+$(eval $(call partition,llc_ctrl))
