@@ -67,7 +67,7 @@ Bank partition
      - Delay at the bank
    * - ``cmd_*``
      - in
-     - control issue register
+     - control command register
      - 300 ps
      - 811 ps
    * - ``wbus_*``
@@ -83,8 +83,8 @@ Bank partition
    * - ``rst_n``
      - in
      - top reset synchronizer
-     - 661 ps
-     - 450 ps
+     - 511 ps
+     - 600 ps
    * - ``sts_*``
      - out
      - control tracker (400 ps)
@@ -109,8 +109,9 @@ Bank partition
 The bank registers the command, write and BIST buses at its south and north edges, so 300 ps is
 plenty for the port buffer and the setup. The status and response registers sit deeper, beside
 the tag compare and the data pair select, so they get more of the period. The synchronized reset
-fans out to every register of the bank, so the bank keeps most of that period for its own buffer
-tree, and the top gets 450 ps to carry it from the synchronizer at the south centre.
+leaves one synchronizer at the south centre for all five partitions and both bands of the top, so
+the top gets 600 ps to carry it as far as ``u_bank0`` and ``u_bank3``, and the bank keeps 511 ps
+for its own buffer tree.
 
 Control partition
 -----------------
@@ -145,9 +146,9 @@ Control partition
      - 350 ps
    * - ``wbuf_pop``, ``wbuf_bank``
      - out
-     - top write buffer and write bus register
-     - 511 ps
-     - 600 ps
+     - top write buffer and bank write registers
+     - 300 ps
+     - 811 ps
    * - ``ready``
      - out
      - top ``wdat_ready`` register
@@ -193,19 +194,27 @@ Control partition
      - top register block
      - 400 ps
      - 711 ps
+   * - ``rst_n``
+     - in
+     - top reset synchronizer
+     - 511 ps
+     - 600 ps
    * - ``scan_in``, ``scan_out``
      - in, out
      - top scan ports on the north edge
-     - 361 ps
-     - 750 ps
+     - 261 ps
+     - 850 ps
 
 The request port registers sit in the south strip beside control, so the request and credit
 paths leave control most of the period for the enqueue and credit logic. The query and register
 paths cross the whole slice height, so their wire share is the largest of the control ports. The
-pop and bank select drive the load enable of the 288-bit write bus register, which needs a buffer
-tree in the top, so the top keeps 600 ps of that path.
+scan ports are the extreme case: the top has 445 ps of the period outside the slice and then
+about 450 um of wire down the middle channel, so control keeps only 261 ps, which its chains
+spend between the port and the first or last flop. The
+top passes the registered pop and bank select straight on as the valid of the first write beat,
+so they reach the bank write registers in the next cycle like a command and take the same split.
 
-For example, a command leaves the control issue register and reaches the command register of
+For example, a command leaves the command register at the edge of control and reaches the command register of
 ``u_bank0``. Control has 300 ps to its north edge (output delay 811 ps), the top has 511 ps for
 about 250 um of repeated wire and the fanout to four banks, and the bank has 300 ps from its
 south edge to the register (input delay 811 ps).
@@ -215,6 +224,6 @@ Modes
 
 The ``func`` and ``mbist`` modes use the figures above. In ``shift`` the clock is 10 ns and every
 partition delay keeps its share of the period, so each one is multiplied by 10000/1111 (811 ps
-becomes 7300 ps). The scan ports then have 5401 ps (bank) and 6751 ps (control) outside the
+becomes 7300 ps). The scan ports then have 5401 ps (bank) and 7651 ps (control) outside the
 partition, which covers the 3000 ps that the top's scan ports are given in that mode plus the wire.
 ``mbist_en`` and ``scan_en`` are held by case analysis in every mode and have no budget.

@@ -53,9 +53,10 @@ if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
 }
 set_load 5 [all_outputs]
 
-# Budget helper
-# Sign-off loads it ahead of this file, and the router takes it from beside the sign-off command.
-# Synthesis reads this file confined, with no clock tree, where the helper gives the bare clock.
+# Mean clock arrival procedures
+# Sign-off loads them ahead of this file, and the router takes them from beside the sign-off
+# command. Synthesis reads this file confined and has no clock tree, where they would give the
+# bare clock.
 if {[info commands at_mean_arrival] eq ""} {
     if {[info commands auto_execok] ne ""} {
         source [file join [file dirname [file normalize [file join [auto_execok signoff] ..]]] sdc.tcl]
@@ -83,9 +84,9 @@ proc output_budget {ports outside} {
 }
 
 # Synchronized reset, from the top
-input_budget [get_ports rst_n] 450
+input_budget [get_ports rst_n] 600
 
-# Command bus, from the control issue register
+# Command bus, from the control command register
 input_budget [get_ports cmd_*] 811
 
 # Status, to the control tracker

@@ -54,9 +54,10 @@ if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
 }
 set_load 5 [all_outputs]
 
-# Budget helper
-# Sign-off loads it ahead of this file, and the router takes it from beside the sign-off command.
-# Synthesis reads this file confined, with no clock tree, where the helper gives the bare clock.
+# Mean clock arrival procedures
+# Sign-off loads them ahead of this file, and the router takes them from beside the sign-off
+# command. Synthesis reads this file confined and has no clock tree, where they would give the
+# bare clock.
 if {[info commands at_mean_arrival] eq ""} {
     if {[info commands auto_execok] ne ""} {
         source [file join [file dirname [file normalize [file join [auto_execok signoff] ..]]] sdc.tcl]
@@ -84,7 +85,7 @@ proc output_budget {ports outside} {
 }
 
 # Synchronized reset, from the top
-input_budget [get_ports rst_n] 450
+input_budget [get_ports rst_n] 600
 
 # Requests, from the top port registers beside the partition
 input_budget [get_ports {req_valid req_addr* req_pc* req_op* req_src* req_id*}] 300
@@ -93,9 +94,11 @@ output_budget [get_ports req_credit] 300
 # Response credits, from the south port register
 input_budget [get_ports rsp_credit] 300
 
-# Write buffer state and pop, to and from the top write buffer
+# Write buffer state and pop
+# The pop and its bank select are also the valid of the first beat at the bank write registers,
+# so they take the route and the split of the command bus.
 input_budget [get_ports {wbuf_lines* wbuf_head_full}] 350
-output_budget [get_ports {wbuf_pop wbuf_bank*}] 600
+output_budget [get_ports {wbuf_pop wbuf_bank*}] 811
 output_budget [get_ports ready] 400
 
 # Command bus, to the bank command registers
@@ -117,5 +120,5 @@ input_budget [get_ports {bist_run bist_session* bist_we bist_re bist_addr* bist_
 output_budget [get_ports bist_fail*] 711
 
 # Scan chains, to and from the top scan ports on the north edge
-input_budget [get_ports scan_in*] 750
-output_budget [get_ports scan_out*] 750
+input_budget [get_ports scan_in*] 850
+output_budget [get_ports scan_out*] 850

@@ -60,9 +60,10 @@ if {![info exists ::env(SDC_FOR_VIEWS)] || !$::env(SDC_FOR_VIEWS)} {
 }
 set_load 5 [all_outputs]
 
-# Budget helper
-# Sign-off loads it ahead of this file, and the router takes it from beside the sign-off command.
-# Synthesis reads this file confined, with no clock tree, where the helper gives the bare clock.
+# Mean clock arrival procedures
+# Sign-off loads them ahead of this file, and the router takes them from beside the sign-off
+# command. Synthesis reads this file confined and has no clock tree, where they would give the
+# bare clock.
 if {[info commands at_mean_arrival] eq ""} {
     if {[info commands auto_execok] ne ""} {
         source [file join [file dirname [file normalize [file join [auto_execok signoff] ..]]] sdc.tcl]
