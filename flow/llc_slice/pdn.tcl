@@ -1,0 +1,42 @@
+# Slice power grid
+# The top's cells take their supply from M1 and M2 rails under the rows,
+# joined straight up to M7 straps. M7 also crosses every partition and
+# lands on its M6 supply pins. M8 and M9 are for power alone: M8 spreads
+# the current across the die and M9 carries it from the bumps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+source [file join [file dirname [info script]] bumps.tcl]
+
+# The kit's technology LEF gives M8 and M9 no resistance, which stops the
+# drop analysis. Both get 0.4 ohm a square, the figure of a thin M9, and
+# later sessions read it from the database.
+foreach layer {M8 M9} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 0.4
+}
+
+# Rows and straps
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
+# One M9 strap of each rail under each column of its bumps, centred on them.
+lassign [dict get $::bump_origin VDD] vdd_x
+lassign [dict get $::bump_origin VSS] vss_x
+add_pdn_stripe -grid core -layer $::bump_layer -width $::bump_strap -pitch $::bump_pitch \
+  -spacing [expr {$vss_x - $vdd_x - $::bump_strap}] -offset [expr {$vdd_x - $::bump_strap / 2}]
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# Denser cut arrays than these break the via spacing rules of the kit.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# Their supply pins are M6 straps across the whole block, reached from the
+# M7 straps above by via stacks.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {llc_bank llc_ctrl}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
