@@ -15,7 +15,8 @@ proc save_picture {} {
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 4000}] $::env(PICTURE)
+  set box [[ord::get_db_block] getBBox]
+  set size [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
+  save_image -resolution [expr {$size / 4000}] $::env(PICTURE)
 }
 gui::show save_picture false

@@ -22,6 +22,8 @@ export DIE_AREA = 0 0 128.358 403.38
 export CORE_AREA = 0 0.27 128.358 403.11
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
+# Rows keep 1.5 um from the macros' pin edges, room for the router to drop
+# from M5 onto the M4 pins.
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
