@@ -38,16 +38,20 @@ lassign [master_size llc_bank] bank_width bank_height
 lassign [master_size llc_ctrl] ctrl_width ctrl_height
 
 # Control
-# It stands on the south edge at the middle of the die, under the south
-# band and between the request and response port registers.
+# It stands at the middle of the south edge, under the south band and
+# between the write data and response port registers. A strip of 24 rows
+# below it holds the request port registers, between the request pins of
+# the die and control's own on its south edge.
+set strip 6.48
 set ctrl_x [snap [expr {($width - $ctrl_width) / 2}] $x_grid]
-place_macro -macro_name [lindex $controls 0] -location [list $ctrl_x 0] -orientation R0 -exact
+place_macro -macro_name [lindex $controls 0] -location [list $ctrl_x $strip] -orientation R0 -exact
 
 # Banks
 # u_bank0 to u_bank3 from west to east, their pins facing the south band.
-# The north band above them keeps about 25 um for the ring stages, the BIST
-# controller, the register block and the query port registers.
-set north_band 25.0
+# The north band above them keeps about 23 um for the ring stages, the BIST
+# controller, the register block and the query port registers, and the
+# south band gets the rest, about 40 um.
+set north_band 23.0
 set channel 10.0
 set bank_y [expr {floor(($height - $north_band - $bank_height) / $y_grid) * $y_grid}]
 set bank_pitch [expr {ceil(($bank_width + $channel) / $x_grid) * $x_grid}]
@@ -85,5 +89,5 @@ foreach gap [lreplace $gaps 2 2] {
 }
 
 puts [format "Partitions: banks at y %.2f um, %.2f um apart, channels %.2f um, south band %.2f um, north band %.2f um" \
-  $bank_y $bank_pitch [expr {$bank_pitch - $bank_width}] [expr {$bank_y - $ctrl_height}] \
+  $bank_y $bank_pitch [expr {$bank_pitch - $bank_width}] [expr {$bank_y - $strip - $ctrl_height}] \
   [expr {$height - $bank_y - $bank_height}]]

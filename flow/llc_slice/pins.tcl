@@ -39,24 +39,33 @@ foreach inst [$block getInsts] {
 lassign [dict get $extents u_ctrl] ctrl_x0 - ctrl_x1 -
 
 # South edge
-# Control fills the middle of the edge up to M6, so the pins stand beside
-# it: requests next to its west side, the write data farther west, and the
-# responses along its east side. Their port registers then sit in the
-# strips beside control.
-set margin 2.0
-set request_span 64.0
-place_edge_pins bottom $margin [expr {$ctrl_x0 - $request_span}] [ports_in_order wdat_*]
-place_edge_pins bottom [expr {$ctrl_x0 - $request_span}] [expr {$ctrl_x0 - $margin}] \
-  [ports_in_order req_valid req_op* req_addr* req_pc* req_src* req_id* req_credit]
-place_edge_pins bottom [expr {$ctrl_x1 + $margin}] [expr {$width - $margin}] \
-  [ports_in_order rsp_valid rsp_kind* rsp_src* rsp_id* rsp_data* rsp_credit]
+# Control stands over the middle of the edge on its strip of rows. The
+# requests, their credit, the response credit, the clock and the reset go
+# straight up to control's pins of the same name, so each stands right
+# under its pin and its port register in the strip between them. The
+# write data pins lie west of control and the responses east of it, with
+# their port registers in the strips beside it.
+set ctrl [$block findInst u_ctrl]
+set ctrl_bottom [[$ctrl getBBox] yMin]
+set under_ctrl {}
+foreach iterm [$ctrl getITerms] {
+  set name [[$iterm getMTerm] getName]
+  set box [$iterm getBBox]
+  if {[$box yMin] == $ctrl_bottom && [$block findBTerm $name] ne "NULL"} {
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+    lappend under_ctrl $name
+  }
+}
 
-# The clock enters at the middle of the south edge on M7, above control,
-# and the tree starts in the south band right behind it. The core reset
-# comes in beside it, since its synchronizer feeds every partition and
-# both bands from the middle of the die.
-place_pin -pin_name clk -layer M7 -location [list [expr {$width / 2}] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M7 -location [list [expr {$width / 2 + 2.0}] 0] -force_to_die_boundary
+set margin 2.0
+set south_west [ports_in_order wdat_*]
+set south_east [lmap name [ports_in_order rsp_valid rsp_kind* rsp_src* rsp_id* rsp_data* rsp_credit] {
+  if {$name in $under_ctrl} continue
+  set name
+}]
+place_edge_pins bottom $margin [expr {$ctrl_x0 - $margin}] $south_west
+place_edge_pins bottom [expr {$ctrl_x1 + $margin}] [expr {$width - $margin}] $south_east
 
 # North edge
 # Each bank's scan ports stand over the two channels between its data
