@@ -22,6 +22,12 @@ $(NETLIST): $(VERILOG_FILES) $(SDC_FILE) $(TOOLS_DIR)/synth.tcl $(DESIGN_CONFIG)
 # database follows the netlist through this extra prerequisite.
 $(RESULTS_DIR)/1_synth.odb: $(NETLIST)
 
+# The flow's stages follow their inputs but not their hook scripts.
+$(RESULTS_DIR)/1_synth.odb: $(POST_SYNTH_TCL)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(COMMON_DIR)/floorplan_procs.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(COMMON_DIR)/scan_chains.tcl
+
 # DEF copies of the layout databases, which OpenROAD reads
 $(RESULTS_DIR)/%.def: $(RESULTS_DIR)/%.odb
 	LAYOUT_IN=$< LAYOUT_OUT=$@ $(OPENROAD_CMD) -no_splash $(TOOLS_DIR)/write_def.tcl > $(LOG_DIR)/$*_def.log 2>&1
