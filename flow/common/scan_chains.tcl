@@ -108,6 +108,42 @@ proc free_output {port} {
   }
 }
 
+# A BUFx4 placed at x y (dbu) between two nets
+proc buffer_between {name input output x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# A buffer a micron inside the die from a port, between the port and the
+# logic, so that no flop drives or takes the port's wire itself
+proc port_buffer {port} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set name [string map {[ _ ] {}} [$port getName]]
+  set outer [$port getNet]
+  set inner [odb::dbNet_create $block ${name}_port]
+
+  if {[$port getIoType] eq "INPUT"} {
+    foreach load [$outer getITerms] {
+      $load disconnect
+      $load connect $inner
+    }
+  } else {
+    $port disconnect
+    $port connect $inner
+  }
+
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set inset [ord::microns_to_dbu 1.0]
+  set x [expr {min(max([$box xCenter], [$die xMin] + $inset), [$die xMax] - $inset)}]
+  set y [expr {min(max([$box yCenter], [$die yMin] + $inset), [$die yMax] - $inset)}]
+  buffer_between ${name}_port_buffer $outer $inner $x $y
+}
+
 # Buffers that drive a list of pins in runs of size, each at the middle of its run
 proc buffer_runs {pins size name} {
   set buffers {}
@@ -160,18 +196,25 @@ proc stitch_chains {indexes chains} {
       puts $record "$index\t$position\t[$inst getName]"
       incr position
     }
+    # The last flop keeps its own loads: a buffer beside it drives the wire
+    # to the port.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     free_output $scan_out
-    $scan_out connect $previous
+    set tail [odb::dbNet_create $block scan_out_${index}_tail]
+    lassign [$inst getLocation] x y
+    buffer_between scan_out_${index}_tail_buffer $previous $tail $x $y
+    $scan_out connect $tail
+    port_buffer $scan_out
+    port_buffer [$block findBTerm "scan_in\[$index\]"]
   }
   close $record
 
   # scan_en tree
   # Timing repair leaves nets of ports under case analysis alone, so the
   # tree is built here: a buffer for each 24 flops in chain order, then one
-  # for each 8 buffers, until 8 or fewer hang on the port. Placement may
-  # have buffered the net already, so every SE pin goes back to the port
-  # first and the old buffers go.
+  # for each 8 buffers, until 8 or fewer hang on the port's own buffer.
+  # Placement may have buffered the net already, so every SE pin goes back
+  # to the port first and the old buffers go.
   set enable_net [port_net [$block findBTerm scan_en]]
   set pins {}
   foreach chain $chains {
@@ -208,6 +251,8 @@ proc stitch_chains {indexes chains} {
     set size 8
     incr level
   }
+
+  port_buffer [$block findBTerm scan_en]
 
   set flops [llength [concat {*}$chains]]
   puts "Scan chains: $flops flops in [llength $chains] chains, scan_en tree of $level levels"
