@@ -31,3 +31,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Port budgets, from the top's paths (doc/budgets.rst)
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.811]
+
+[[timing.port]]
+name = ["wbus_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.811]
+
+[[timing.port]]
+name = ["bist_run", "bist_session*", "bist_we", "bist_re", "bist_addr*", "bist_wbit", "bist_check", "bist_expect", "bist_clear"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.811]
+
+[[timing.port]]
+name = ["sts_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.761]
+
+[[timing.port]]
+name = ["bresp_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.711]
+
+[[timing.port]]
+name = ["bist_fail*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.711]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.6]
