@@ -25,7 +25,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_slow.lib $(C
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_fast.lib $(CTRL_VIEWS)/llc_ctrl_fast.lib
 
 # The platform sets its own list after this file is read, so it is forced
-# here. DFFHQx4 has no scan twin.
+# here. DFFHQx4 has no scan twin, and SDFH stays free for sizing the scan
+# flops that replace DFFHQN after the floorplan.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
 
 # Synthesis
@@ -35,6 +36,7 @@ export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/common/flow_modes.tcl
 
 # Floorplan
 # 565 x 515 um, a multiple of the site and the row height.
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
 export DIE_AREA = 0 0 565.056 515.16
 export CORE_AREA = $(DIE_AREA)
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -56,5 +58,6 @@ export TIE_SEPARATION = 2
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export PLACE_DENSITY = 0.45
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/power_grid.tcl
