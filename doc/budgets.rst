@@ -224,6 +224,7 @@ Modes
 
 The ``func`` and ``mbist`` modes use the figures above. In ``shift`` the clock is 10 ns and every
 partition delay keeps its share of the period, so each one is multiplied by 10000/1111 (811 ps
-becomes 7300 ps). The scan ports then have 5401 ps (bank) and 7651 ps (control) outside the
+becomes 7300 ps), but none falls below the 3000 ps (30%) that the top's own ports get in that mode.
+The request and credit ports of control, at 300 ps in ``func``, take that floor. The scan ports then have 5401 ps (bank) and 7651 ps (control) outside the
 partition, which covers the 3000 ps that the top's scan ports are given in that mode plus the wire.
 ``mbist_en`` and ``scan_en`` are held by case analysis in every mode and have no budget.

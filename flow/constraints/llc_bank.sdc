@@ -68,18 +68,20 @@ set core [at_mean_arrival clk]
 
 # Port budgets
 # Each figure is the time taken outside the bank at 1111 ps, as derived in doc/budgets.rst. In
-# shift mode they keep their share of the longer period.
+# shift mode they keep their share of the longer period, and never less than the 30% that every
+# port of the slice is given there.
 set scale [expr {$clk_period / 1111.0}]
+set least [expr {$mode eq "shift" ? 0.3 * $clk_period : 0}]
 
 proc input_budget {ports outside} {
-    upvar core core scale scale
-    set_input_delay {*}$core -max [expr {round($outside * $scale)}] $ports
+    upvar core core scale scale least least
+    set_input_delay {*}$core -max [expr {max(round($outside * $scale), $least)}] $ports
     set_input_delay {*}$core -min 0 $ports
 }
 
 proc output_budget {ports outside} {
-    upvar core core scale scale
-    set_output_delay {*}$core -max [expr {round($outside * $scale)}] $ports
+    upvar core core scale scale least least
+    set_output_delay {*}$core -max [expr {max(round($outside * $scale), $least)}] $ports
     set_output_delay {*}$core -min 0 $ports
 }
 
