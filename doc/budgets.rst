@@ -20,7 +20,7 @@ mean clock arrival at the partition's registers, and every minimum delay is 0.
 Wire shares
 -----------
 
-The wire shares follow the floorplan of the top (the four banks in a row above a 45 um south band,
+The wire shares follow the floorplan of the top (the four banks in a row above a 40 um south band,
 control at the centre of the south edge, the BIST controller and register block in the north
 band). On M4 and M6 a repeated wire costs about 50 ps per 100 um at the slow corner, and on M7 over
 the banks about 30 ps, buffers included. Each share below is about twice that estimate for the
@@ -205,19 +205,19 @@ Control partition
      - 261 ps
      - 850 ps
 
-The request port registers sit in the south strip beside control, so the request and credit
-paths leave control most of the period for the enqueue and credit logic. The query and register
-paths cross the whole slice height, so their wire share is the largest of the control ports. The
-scan ports are the extreme case: the top has 445 ps of the period outside the slice and then
-about 450 um of wire down the middle channel, so control keeps only 261 ps, which its chains
-spend between the port and the first or last flop. The
-top passes the registered pop and bank select straight on as the valid of the first write beat,
-so they reach the bank write registers in the next cycle like a command and take the same split.
+The request port registers sit in a strip of rows under control, so the request and credit paths
+leave control most of the period for the enqueue and credit logic. The query and register paths
+cross the whole slice height, so their wire share is the largest of the control ports. The scan
+ports are the extreme case: the top has 445 ps of the period outside the slice and then about
+450 um of wire down the middle channel, so control keeps only 261 ps, which its chains spend
+between the port and the first or last flop. The top passes the registered pop and bank select
+straight on as the valid of the first write beat, so they reach the bank write registers in the
+next cycle like a command and take the same split.
 
-For example, a command leaves the command register at the edge of control and reaches the command register of
-``u_bank0``. Control has 300 ps to its north edge (output delay 811 ps), the top has 511 ps for
-about 250 um of repeated wire and the fanout to four banks, and the bank has 300 ps from its
-south edge to the register (input delay 811 ps).
+For example, a command leaves the command register at the edge of control and reaches the
+command register of ``u_bank0``. Control has 300 ps to its north edge (output delay 811 ps), the
+top has 511 ps for about 250 um of repeated wire and the fanout to four banks, and the bank has
+300 ps from its south edge to the register (input delay 811 ps).
 
 Modes
 -----
@@ -225,6 +225,7 @@ Modes
 The ``func`` and ``mbist`` modes use the figures above. In ``shift`` the clock is 10 ns and every
 partition delay keeps its share of the period, so each one is multiplied by 10000/1111 (811 ps
 becomes 7300 ps), but none falls below the 3000 ps (30%) that the top's own ports get in that mode.
-The request and credit ports of control, at 300 ps in ``func``, take that floor. The scan ports then have 5401 ps (bank) and 7651 ps (control) outside the
-partition, which covers the 3000 ps that the top's scan ports are given in that mode plus the wire.
-``mbist_en`` and ``scan_en`` are held by case analysis in every mode and have no budget.
+The request and credit ports of control, at 300 ps in ``func``, take that floor. The scan ports
+have 5401 ps (bank) and 7651 ps (control) outside the partition, which covers the 3000 ps of the
+top's scan ports plus the wire. ``mbist_en`` and ``scan_en`` are held by case analysis in every
+mode and have no budget.
