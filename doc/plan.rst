@@ -1,0 +1,428 @@
+Implementation plan
+===================
+
+Bungoma-LLC is one slice of the inclusive last-level cache of a 32-core server processor, built
+in the ASAP7 PDK for 0.9 GHz at the slow corner (0.63 V, 100 C). It holds 256 KB in 16 ways of
+64-byte lines over four address-interleaved banks, with its memory BIST and scan. Replacement is
+two-level eviction priority over NRU, with a PC-indexed locality predictor that sets the
+eviction-priority bit at fill, as "Improving Inclusive Cache Performance with Two-level Eviction
+Priority" describes in sections III-A to III-C. What the slice does at its ports is specified in
+Slice interface, and this plan says how it is built.
+
+Levels and partitions
+---------------------
+
+The slice has two hardened partitions under a top. The bank partition is placed four times, and
+every bank serves one quarter of the sets (address bits [6:5]).
+
+================== ============== ============================ ============= ===========================
+Level              Module         Instances                    Planned cells Macros
+================== ============== ============================ ============= ===========================
+top                ``llc_slice``  1                            11,000        none of its own
+bank partition     ``llc_bank``   ``u_bank0`` to ``u_bank3``   22,000 each   16 ``fakeram_256x128``,
+                                                                             2 ``fakeram7_64x256``
+control partition  ``llc_ctrl``   ``u_ctrl``                   20,000        1 ``fakeregfile_64x64``,
+                                                                             4 ``fakeregfile_32x46``
+================== ============== ============================ ============= ===========================
+
+The three levels hold about 119,000 cells and 77 macros. The first synthesis will add its cell
+counts to this table beside the estimates.
+
+The number of ways is the parameter that moves size most. This plan uses 16 (``WAYS`` in
+``llc_pkg``), and 12 to 16 are accepted after trial synthesis, with capacity following. The
+choice made after the first synthesis and placement will be recorded here with its reason.
+
+The commit at which the RTL is frozen will also be recorded here.
+
+Units
+-----
+
+The top holds the port registers, the ring pipeline (``llc_ring_pipe``, two 288-bit register
+stages and nothing else), the four-to-one read return (``llc_return``), the write data buffer
+(``llc_wbuf``, four lines), the BIST controller (``llc_bist_ctrl``), the register block with its
+clock crossing (``llc_cfg``) and the two reset synchronizers (``llc_reset_sync``).
+
+The control partition holds the request queue and bank arbiter (``llc_ctrl_arb``), the
+replacement tracker (``llc_ctrl_repl``, eight entries), the locality predictor
+(``llc_ctrl_pred``) and the BIST collars of its five macros (``llc_ctrl_bist``). It also runs the
+64-cycle sweep after reset.
+
+Each bank holds the tag pipeline (``llc_bank_pipe``), the NRU flops (``llc_bank_nru``), the
+victim search (``llc_bank_victim``), the data array with its one-line write buffer
+(``llc_bank_data``) and the BIST collars of its 18 macros (``llc_bank_bist``).
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``llc_sram_data``, ``llc_sram_tag``,
+``llc_rf_lpt``, ``llc_rf_rht``, ``llc_clock_gate`` and ``llc_sync``. Every macro input passes a
+test multiplexer selected by ``mbist_en``, and every macro output feeds a comparator in its
+collar.
+
+Pipeline
+--------
+
+Cycles are counted from the port. The command issues from control's issue register, loaded at the
+end of cycle I. A READ that hits and issues at once goes through:
+
+======= ======= =========== ====================================================================
+Cycle   Name    Where       Work
+======= ======= =========== ====================================================================
+C0              top, south  request in the port register
+C1              control     request enters the queue
+C2      I       control     queue head checked and loaded into the issue register
+C3      T0      top         command crosses to the bank and is registered there
+C4      T1      bank        tag macros read, address from the command register
+C5      T2      bank        16-way tag compare, parity, forwarding, hit vector register
+C6      T3      bank        NRU read-modify-write, victim search, tag write, data address beat 0
+C7      T4      bank        beat 0 read, pair select, bank response register, address beat 1
+C8      T5      top, bank   beat 0 in the top return register, beat 1 in the bank response register
+C9              top, south  beat 0 on ``rsp_data``, beat 1 in C10
+======= ======= =========== ====================================================================
+
+The hit latency is therefore 9 cycles against the limit of 10, and the spare cycle is kept for a
+wire stage that placement may show is needed. The status of a command is registered in the bank
+at the end of T3, so control can issue the next step of a fill at I+5 at the earliest.
+
+Every command has fixed response slots at the port:
+
+=============================== ===========================================
+Command                         Port cycles of its transfers
+=============================== ===========================================
+READ hit                        I+7, I+8
+READ miss, WRITE, RETRY         I+7
+FINISH, dirty victim            I+7, I+8, I+9 (writeback), I+10 (FILL_READY)
+FINISH, otherwise               I+10
+SEARCH, COMMIT                  none
+=============================== ===========================================
+
+A fill takes several commands. A FILL issues as SEARCH, which chooses a candidate in T3 and
+reports it. Control then sends queries and issues further SEARCHes until it has a victim, then
+FINISH, which invalidates the victim's tag entry, reads its data for a writeback and sends
+FILL_READY. FILL_DATA issues as COMMIT, which writes the new tag entry and the data.
+
+The victim search follows section III-A of the reference. It skips ways reserved by another fill
+and ways found present for this fill, and takes the first invalid way, else the first valid way
+whose EPB is set, else the NRU choice among ways whose EPB is clear. The predictor follows
+section III-B, with the set sampling of section III-C (16 of the 256 sets).
+
+Tag row forwarding
+~~~~~~~~~~~~~~~~~~
+
+The tag macros have no write mask, so a tag write rebuilds the whole row from the row that its
+command read. A command in T2 therefore takes the row being written by the command in T3 in the
+same cycle in place of the row it read. No other forwarding is needed, because the booking rules
+below keep a command from reading tags in the cycle of an earlier write, and only one command is
+in T3 at a time. The NRU flops and the reserved mask are read and written in T3, so a command in
+T3 always sees the updates of the one before it. A SEARCH that follows a present answer releases
+the way and marks it used before it searches, in the same cycle. The Protocol models document
+shows these rules to be sufficient.
+
+Resource booking
+~~~~~~~~~~~~~~~~
+
+Control issues one command per cycle in total, and it issues a command only when all of the
+following are free:
+
+=============================== =================================================================
+Resource                        Booking
+=============================== =================================================================
+data array of the bank          READ T3 and T4, full WRITE T3 and T4 (write), partial WRITE T3 to
+                                T6 (read T3 and T4, write T5 and T6), COMMIT T3 and T4 (write),
+                                FINISH T4 and T5 (read)
+tag macros of the bank          WRITE, COMMIT and FINISH write at T3, so no command to that bank
+                                issues two cycles after one of them
+write data bus                  a WRITE or COMMIT pops the buffer's head line in I, and the top
+                                drives beat 0 in I+1 and beat 1 in I+2, so no two of them issue
+                                in consecutive cycles
+return slots                    a bitmap of future port cycles, every slot of the command free
+response credits                one credit for each slot the command may use
+query credits                   one for each query (taken when the query is sent)
+tracker entries                 a FILL issues only with a free entry
+=============================== =================================================================
+
+A tracker step that has waited 15 cycles stops the queue until it goes, so a steady stream of
+requests cannot starve a fill.
+
+Partition interfaces
+--------------------
+
+Control to the banks, a command bus broadcast to all four and registered at control's edge:
+
+============== ===== ===================================================================
+Signal         Width Meaning
+============== ===== ===================================================================
+cmd_valid      4     one per bank
+cmd_op         3     0 READ, 1 WRITE, 2 SEARCH, 3 FINISH, 4 COMMIT, 5 RETRY
+cmd_addr       40    line address (the FILL's line for SEARCH, FINISH and COMMIT)
+cmd_src        6     echoed in the response
+cmd_id         20    echoed in the response
+cmd_full       1     WRITE with all 64 byte enables set
+cmd_way        4     FINISH and COMMIT way, or the way found present for a SEARCH with touch
+cmd_touch      1     SEARCH releases ``cmd_way`` and marks it used before searching
+cmd_exclude    16    SEARCH skips the ways found present for this fill
+cmd_epb        1     COMMIT
+cmd_drop       1     FINISH without writeback (inner_dirty, or an invalid way)
+cmd_entry      3     tracker entry of SEARCH, FINISH and COMMIT
+============== ===== ===================================================================
+
+Each bank to control, a status bus registered in the bank at the end of T3:
+
+============== ===== ===================================================================
+Signal         Width Meaning
+============== ===== ===================================================================
+sts_valid      1     for READ, WRITE and SEARCH
+sts_entry      3     echo of ``cmd_entry``
+sts_hit        1     READ or WRITE hit, or SEARCH found the FILL's line present
+sts_found      1     SEARCH found a candidate
+sts_invalid    1     the candidate way is invalid
+sts_way        4     candidate or hit way
+sts_tag        27    candidate's tag
+sts_parity     1     a tag entry of the set had bad parity and was counted invalid
+============== ===== ===================================================================
+
+Each bank to the top, a response bus from the bank response register: ``bresp_valid``,
+``bresp_kind`` (3), ``bresp_data`` (256), ``bresp_src`` (6) and ``bresp_id`` (20). The booking
+keeps at most one bank's ``bresp_valid`` high in a cycle, so ``llc_return`` selects the valid one
+into the response output register.
+
+The top to the banks, a write bus: ``wbus_valid`` (one per bank), ``wbus_data`` (256) and
+``wbus_be`` (32), beat 0 in the cycle after the pop and beat 1 in the next. The bank keeps the
+line in its one-line write buffer.
+
+Between the top and control, control takes the registered request (``req_*`` with ``req_valid``),
+``rsp_credit``, ``qry_credit``, ``qry_rsp_valid`` and ``qry_rsp``, ``wbuf_lines`` (3, complete
+lines in the buffer) and ``wbuf_head_full`` (the head line has all 64 byte enables set), and
+``err_clear`` from the register block. Control drives ``req_credit``, the query (``qry_valid``,
+``qry_kind``, ``qry_addr``, ``qry_qid``), ``wbuf_pop`` and ``wbuf_bank`` (4), ``ready`` (the
+sweep has ended, which also enables ``wdat_ready``), and for the registers ``err_parity``,
+``err_timeout``, ``err_protocol`` and ``pred_drops`` (16).
+
+Every partition also takes ``clk``, the synchronized ``rst_n`` as an ordinary input, ``mbist_en``,
+``scan_en`` and the BIST bus, and returns its fail bits and scan outputs.
+
+Memories
+--------
+
+================== ================== ====== =================================================
+Use                Macro              Count  Organisation
+================== ================== ====== =================================================
+data               fakeram_256x128    16 per ways 2k and 2k+1 share pair k (macros 2k and
+                                      bank   2k+1, 128 bits each). A row holds one 32-byte beat,
+                                             at row ``{set, way[0], beat}``.
+tags               fakeram7_64x256    2 per  row = set. Macro 0 holds ways 0 to 7, macro 1
+                                      bank   ways 8 to 15, 32 bits per way.
+predictor counters fakeregfile_64x64  1      row = pc[9:4], counter at bits [3*pc[3:0] +: 3],
+                                             48 of 64 bits used
+history            fakeregfile_32x46  4      entry (set s, way w) in macro w[2:1], row
+                                             ``{s, w[0]}``, 46 bits
+================== ================== ====== =================================================
+
+A tag entry is 32 bits: tag (27), state (2, 0 invalid and 1 valid), dirty, EPB and even parity
+over the other 31 bits. A history entry is valid, LRU rank (3), PC (10), incoming partial tag
+(16) and victim partial tag (16). The NRU used bits are 16 flops per set, 1,024 per bank, cleared
+by the sweep. A bank's data array holds 16 x 256 x 128 bits, which is 64 KB, one quarter of the
+slice.
+
+The macros' own models read the addressed row after the clock edge (218 ps in their timing
+view) and give the old row in a write cycle, and no logic relies on that. The timing views are
+typical only, so they carry a 10% derate, and all figures that rest on them are estimates.
+
+BIST plan
+---------
+
+``llc_bist_ctrl`` runs March C- (10N) over the 77 macros, one operation per cycle, with solid
+backgrounds. It drives one bus to each partition: ``bist_run``, ``bist_session`` (3),
+``bist_we``, ``bist_re``, ``bist_addr`` (8), ``bist_wbit``, ``bist_check``, ``bist_expect`` and
+``bist_clear``. The bus is registered at the partition's edge and again inside it, and each
+collar delays check and expect with the read, so the compares line up. Each collar keeps a sticky
+fail bit, 18 per bank and 5 for control, which the register block reads. In mbist mode the
+functional logic is idle and only the BIST drives the macros.
+
+The sessions go by macro row across the banks, so that no bank draws more than in functional
+traffic:
+
+========= =============================================== ======= ===== ======= ===============
+Session   Macros                                          Active  Rows  Cycles  Power
+========= =============================================== ======= ===== ======= ===============
+0 to 3    data macros 4s to 4s+3 of every bank            16      256   2,560   40 mW, 10 per bank
+4         tag macros (8), counter and history macros (5)  13      64    640     20 mW
+========= =============================================== ======= ===== ======= ===============
+
+A session takes 10 operations per row, so the run takes 4 x 2,560 + 640 = 10,880 cycles, plus a
+few cycles between sessions for the bus pipeline to drain. That is under 11,000 against the
+limit of 20,000. At most 16 macros are active against the limit of 20. A bank draws 10 mW in
+sessions 0 to 3 against its functional peak of 14 to 19 mW (one tag access and two data pairs).
+
+Scan plan
+---------
+
+The chains stay within one partition and one clock domain, hold at most 400 flops and begin and
+end at their partition's ports. The bank's scan ports are on its north edge. The scan flop of
+the library has only an inverted output, so chains may invert.
+
+================ ======= ========= ========================= ==============================
+Level            Chains  Capacity  Flops expected            Main contents
+================ ======= ========= ========================= ==============================
+each bank        16      6,400     about 3,700               NRU 1,024, write buffer 576,
+                                                             tag and response registers
+control          10      4,000     about 3,000               queue 648, tracker, booking,
+                                                             predictor queue
+top, ``clk``     14      5,600     about 4,600               write buffer 2,880, ring 576,
+                                                             port and return registers
+top, ``cfg_clk`` 2       800       about 100                 register side of ``llc_cfg``
+================ ======= ========= ========================= ==============================
+
+The top's ports ``scan_in`` and ``scan_out`` have 90 chains: [63:0] for the banks (bank b at 16b
+to 16b+15), [73:64] for control, [87:74] for the top's ``clk`` chains and [89:88] for its
+``cfg_clk`` chains. RTL declares the ports, with outputs tied low until the flow stitches the
+chains.
+
+Floorplan
+---------
+
+The die is about 565 um wide and 515 um tall (1.1 to 1). The four banks stand in a row, each
+about 131 x 403 um, with plain channels of about 10 um between them. Under them a south band of
+about 45 um carries write data out to the banks, read data back to the return multiplexer at the
+centre and the command and status buses. Control, about 150 x 42 um, sits at the centre of the
+south edge under the request ports, with the port registers, the write buffer and the return
+output registers beside it. A north band of about 25 um holds the ring pipeline, the BIST
+controller, the register block and the query port registers.
+
+ASAP7's M7 is vertical and M8 and M9 carry power, so no top wire can cross a bank from west to
+east. The ring therefore runs in the north band, with its first stage about one third of the way
+across and its second about two thirds, which leaves about 190 um in each segment. The query and
+register paths run between the north band and control through the channel between ``u_bank1``
+and ``u_bank2``, and the BIST buses reach each bank's north edge along the north band. Bank ports
+face the south band, except the BIST and scan ports on the north edge.
+
+In a bank the data macros stand in four columns of four, pins facing the logic between each pair
+of columns, and the tag macros sit near the south edge beside the command entry.
+
+Sizes
+~~~~~
+
+The macro areas come from the kit's LEFs. For the cells we assume an average of 0.125 um2, which
+is a mix of about one scan flop (0.365 um2) to four logic cells (about 0.065 um2).
+
+================= ================================= =========== ============ ============= ========
+Level             Macros                            Macro area  Cell area    Needed at     Planned
+                                                    (um2)       (um2)        utilization   (um2)
+================= ================================= =========== ============ ============= ========
+bank              16 x 16.72 x 84.0, 2 x 33.25 x    25,584      2,750        52,470 at 54% 52,793
+                  46.8
+control           8.36 x 28.0, 4 x 6.08 x 16.8      643         2,500        6,044 at 52%  6,300
+================= ================================= =========== ============ ============= ========
+
+The bank's height follows from its macros: four data macros of 84 um stacked make 336 um, a tag
+macro adds 46.8 um and the command entry about 20 um, which is 403 um. The width is then 52,470 /
+403 = 130 um, planned as 131 um (53.7%). The four data columns take 67 um of the width, which
+leaves two logic channels of about 32 um. Control gets the 42 um height of the strip under the
+south band, so it needs 144 um, planned as 150 um (49.9%). The die width is 4 x 131 + 3 x 10 =
+554 um plus about 5.5 um at each side, and its height is 42 + 45 + 403 + 25 = 515 um.
+
+The busiest cut of the south band is just west of the return multiplexer. It carries the
+responses of two banks (2 x 286 wires), the write bus (292), the command bus (98) and two status
+buses (2 x 39), about 1,040 wires. In 45 um, M4 (48 nm pitch) has 937 tracks and M6 (64 nm) 703,
+together 1,640. After the router's derating and the grid's straps the band is near full, so its
+height will be set from the first global route of the top.
+
+The channel between ``u_bank1`` and ``u_bank2`` carries about 130 vertical wires: the query (49
+out, 14 back with credit and valid), the register block's status and clear (21), control's BIST
+bus and fail bits (23) and control's scan ports and static inputs (22). In 10 um, M5 has 208
+tracks and M7 156. The other channels carry only the grid and the clock. All channels stay under
+the limit of 12 um.
+
+The north band carries the ring (288 wires), the BIST bus (18), the fail bits of two banks (36)
+and the scan ports of two banks (64) at its busiest cut, about 410 wires against 910 tracks on M4
+and M6 in 25 um.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Almost every signal between the levels runs from a register in one block to a register in the
+next, so each such path's 1,111 ps is split into a launch share in the sender, a wire share in
+the top and a capture share in the receiver. The sender gets an output delay of wire plus
+capture, and the receiver an input delay of launch plus wire. A repeated wire on M4 or M6 costs
+about 50 ps per 100 um at the slow corner, and the top's share is about twice that estimate for
+the longest route. The main paths are:
+
+========================================= ======== ======= ======== ========
+Path                                      Longest  Launch  Wire     Capture
+========================================= ======== ======= ======== ========
+control to the farthest bank (command)    250 um   300 ps  511 ps   300 ps
+farthest bank to control (status)         250 um   350 ps  361 ps   400 ps
+farthest bank to the return register      350 um   400 ps  361 ps   350 ps
+write buffer to the farthest bank         350 um   300 ps  511 ps   300 ps
+========================================= ======== ======= ======== ========
+
+Each partition takes the 35 ps setup uncertainty out of its own share, while the flat path pays
+it once, so a path that meets both partition budgets keeps 35 ps when the levels are timed
+together. The query and register paths cross the slice's height on M7 (about 450 um), so
+control keeps 611 ps of them and the wire and the north band's registers get 500 ps. The
+port-by-port figures are in Partition port budgets.
+
+At the slice's own ports, the south inputs arrive 445 ps into the period, which leaves
+1,111 - 445 - 35 = 631 ps to the port registers beside control. The query port (610 ps) leaves
+466 ps, so its registers sit in the north band at the channel. A ring segment of about 190 um
+costs about 95 ps, well inside the 576 ps left after the 500 ps budget at either edge.
+
+The tag read is the tightest memory path: 218 ps clock to output, 240 ps with the derate, leaves
+836 ps for the wire, the 16-way compare, the parity and the forwarding multiplexer before the hit
+vector register.
+
+Throughput
+~~~~~~~~~~
+
+The response port carries one 32-byte beat per cycle, 32 x 0.9 = 28.8 GB/s. A READ books two
+return slots and keeps its bank's data array for two cycles, so one READ every two cycles fills
+the port even when all of them go to one bank.
+
+Clocking
+--------
+
+``clk`` enters at the south centre. The top's trunk reaches each partition's clock pin and
+balances the partitions' insertion delays, so that paths between control and the banks meet in
+flat timing. ``cfg_clk`` enters on the north edge and clocks only the register side of
+``llc_cfg`` in the north band.
+
+``rst_n`` and ``cfg_rst_n`` are synchronized in the top by two flops each, asserted asynchronously
+and released synchronously. These are the only flops with an asynchronous reset, because no
+ASAP7 scan flop has one. The ``rst_n`` synchronizer sits at the south centre and feeds control,
+the banks and both bands, and the partitions take its output as an ordinary input.
+
+The register port crosses between the clocks as a request and acknowledge pair, each through a
+two-flop ``llc_sync``. Address and data are held while the request is high, so they cross as
+stable buses under a maximum delay, with no synchronizer.
+
+========= ===================== ========== =================================================
+Mode      Case analysis         clk,       Use
+                                cfg_clk
+========= ===================== ========== =================================================
+func      mbist_en 0, scan_en 0 1.111 ns,  functional traffic
+                                10 ns
+mbist     mbist_en 1, scan_en 0 1.111 ns,  BIST at speed, functional logic idle
+                                10 ns
+shift     scan_en 1             10 ns,     scan shift at 100 MHz, ports at 30% of the period
+                                10 ns
+========= ===================== ========== =================================================
+
+Every cell is RVT unless timing needs LVT or SLVT, and SLVT stays under 32% of the cells.
+
+Power grid
+----------
+
+The partitions build their grids on M1 to M6 with their supply pins on M6. The top builds its
+grid on M8 and M9, with via stacks down to the partitions' M6 pins, and its power comes from bump
+locations at a 50 um pitch for each rail, about 11 x 10 = 110 per rail over the die. The static
+drop limit of 3% is split as 1% inside a partition and 2% in the top grid (7 mV and 14 mV of the
+nominal 0.7 V), because the drops of the two levels add.
+
+The macros draw 64 x 2.5 + 8 x 2.0 + 5 x 0.8 = 180 mW when all are taken as active at once, which
+bounds both the functional and the mbist modes. We assume the logic draws about as much until the
+workload run measures it, so about 0.5 A flows in each rail, or about 5 mA per bump. Each BIST
+session's active set is also checked on its own.
+
+Reviews and models
+------------------
+
+The faults found in the reviews of this plan and their fixes are listed in Design review. The
+message protocol and the bank pipeline are model-checked, and Protocol models gives what the
+models check and their results.
