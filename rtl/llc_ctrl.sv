@@ -84,9 +84,12 @@ module llc_ctrl
   output logic [CTRL_MACROS-1:0]    bist_fail
 );
 
+  localparam int SWEEP_W = $clog2(SWEEP_CYCLES);
+
   // Sweep and ready
-  logic [6:0]                sweep_count;
+  logic [SWEEP_W:0]          sweep_count;
   logic                      sweep;
+  logic                      sweep_done;
   logic                      active;
 
   // Edge registers
@@ -190,14 +193,23 @@ module llc_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_count <= '0;
-    end else if (!sweep_count[6]) begin
-      sweep_count <= sweep_count + 7'd1;
+    end else if (!sweep_count[SWEEP_W]) begin
+      sweep_count <= sweep_count + 1'b1;
     end
   end
 
-  assign sweep = rst_n & !sweep_count[6];
-  assign ready = sweep_count[6];
-  assign active = ready & !mbist_en;
+  assign sweep = rst_n & !sweep_count[SWEEP_W];
+  assign sweep_done = sweep_count[SWEEP_W];
+  assign active = sweep_done & !mbist_en;
+
+  // Ready rises with the first request credit, a cycle after the sweep is done
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= sweep_done;
+    end
+  end
 
   // Edge registers
   always_ff @(posedge clk) begin
@@ -398,7 +410,7 @@ module llc_ctrl
     .clk              (clk),
     .rst_n            (rst_n),
     .sweep            (sweep),
-    .sweep_row        (sweep_count[5:0]),
+    .sweep_row        (sweep_count[SWEEP_W-1:0]),
     .event_valid      (event_valid),
     .event_evict      (event_evict),
     .event_x_ptag     (event_x_ptag),

@@ -113,7 +113,7 @@ module llc_ctrl_arb
   localparam logic [10:0] RETURN_TWO = 11'b001_1000_0000;
   localparam logic [10:0] RETURN_FOUR = 11'b111_1000_0000;
 
-  // Status pipeline depth: issue register, four bank stages and our edge register
+  // A bank status reaches our edge register six cycles after its command was issued
   localparam int STATUS_DELAY = 6;
 
   // Request decode
@@ -136,8 +136,8 @@ module llc_ctrl_arb
   logic [SRC_W-1:0]       fifo_src [FIFO_DEPTH];
   logic [ID_W-1:0]        fifo_id [FIFO_DEPTH];
   logic [4:0]             fifo_kind [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] fifo_read_slot;
-  logic [FIFO_DEPTH-1:0] fifo_write_slot;
+  logic [FIFO_DEPTH-1:0]  fifo_read_slot;
+  logic [FIFO_DEPTH-1:0]  fifo_write_slot;
   logic [2:0]             fifo_count;
   logic [ADDR_W-1:0]      fifo_head_addr;
   logic [PC_W-1:0]        fifo_head_pc;
@@ -373,7 +373,7 @@ module llc_ctrl_arb
                        & (!tracker_retry | return_one & credit_one)
                        & (!tracker_finish | |(tracker_bank & bank_data_victim) & return_four & (tracker_drop ? credit_one : credit_four));
 
-  // One command per cycle, the tracker's first. A tracker command that has waited sixteen
+  // One command per cycle, the tracker's first. A tracker command that has waited fifteen
   // cycles stops the queue until it goes, so a steady stream of requests cannot starve it.
   assign tracker_issue = active & tracker_ready;
   assign queue_hold = hold_count == 4'hF;
@@ -488,8 +488,9 @@ module llc_ctrl_arb
     end
   end
 
-  // Response credits: reserved at issue for every slot a command may use. A READ that misses
-  // and a FINISH whose victim needs no writeback give back the slots they did not use.
+  // Response credits are reserved at issue for every slot a command may use. A READ that
+  // misses and a FINISH that writes nothing back return the unused ones when their bank status
+  // says so (sts_hit low).
   always_comb begin
     refund = '0;
     if (status_valid && !status_hit && status_read[STATUS_DELAY-1]) begin

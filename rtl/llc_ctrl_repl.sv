@@ -86,6 +86,9 @@ module llc_ctrl_repl
   // turns ready in that cycle.
   localparam logic [3:0] READY_DELAY = 4'd8;
 
+  localparam int AGE_W = $clog2(TIMEOUT_CYCLES);
+  localparam logic [AGE_W-1:0] AGE_LIMIT = '1;
+
   // Entry state
   logic [3:0]         entry_state [TRACKERS];
   logic [ADDR_W-1:0]  entry_addr [TRACKERS];
@@ -232,7 +235,7 @@ module llc_ctrl_repl
     logic [1:0]        query_kind;
     logic [1:0]        presents;
     logic [3:0]        countdown;
-    logic [11:0]       age;
+    logic [AGE_W-1:0]  age;
 
     logic allocate_here;
     logic grant_here;
@@ -401,8 +404,8 @@ module llc_ctrl_repl
     always_ff @(posedge clk) begin
       if (state == ENTRY_FREE) begin
         age <= '0;
-      end else if (age != 12'hFFF) begin
-        age <= age + 12'd1;
+      end else if (age != AGE_LIMIT) begin
+        age <= age + 1'b1;
       end
     end
 
@@ -420,7 +423,7 @@ module llc_ctrl_repl
     assign entry_touch[e] = touch;
     assign entry_drop[e] = drop;
     assign entry_query_kind[e] = query_kind;
-    assign entry_old[e] = (state != ENTRY_FREE) & (age == 12'hFFF);
+    assign entry_old[e] = (state != ENTRY_FREE) & (age == AGE_LIMIT);
   end
 
   // Tracker command register, loaded from the lowest waiting entry

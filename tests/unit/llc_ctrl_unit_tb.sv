@@ -791,7 +791,7 @@ module llc_ctrl_unit_tb;
     while (!ready) begin
       @(negedge clk);
     end
-    check(cycle == rise + SWEEP_CYCLES, $sformatf("ready %0d cycles after reset, expected %0d", cycle - rise, SWEEP_CYCLES));
+    check(cycle == rise + SWEEP_CYCLES + 1, $sformatf("ready %0d cycles after reset, expected %0d", cycle - rise, SWEEP_CYCLES + 1));
     idle(20);
     check(credit_pulses == QUEUE_DEPTH, $sformatf("%0d request credits after the sweep", credit_pulses));
     check(first_credit == rise + SWEEP_CYCLES + 1, $sformatf("first request credit %0d cycles after reset", first_credit - rise));
