@@ -392,7 +392,7 @@ module llc_bank_pipe
   logic [WAYS-1:0]    t3_shown;
   logic [ENTRY_W-1:0] t3_shown_entry;
 
-  assign t3_report = t3_read | t3_write | t3_search;
+  assign t3_report = t3_read | t3_write | t3_search | t3_finish;
   assign t3_candidate = t3_search & ~t3_present;
   assign t3_shown = t3_candidate ? victim_choice : t3_hit;
   assign t3_shown_entry = pick(t3_row, t3_shown);
@@ -407,7 +407,9 @@ module llc_bank_pipe
 
   always_ff @(posedge clk) begin
     sts_entry <= {TRACKER_W{t3_report}} & t3_entry;
-    sts_hit <= t3_report & t3_present;
+    // A FINISH reports whether it writes back, so control can return the
+    // three response credits that a clean eviction does not use.
+    sts_hit <= t3_finish ? t3_writeback : t3_report & t3_present;
     sts_found <= t3_candidate & victim_found;
     sts_invalid <= t3_candidate & victim_found & victim_invalid;
     sts_way <= {WAY_W{t3_report}} & (t3_candidate ? victim_way : t3_hit_way);
