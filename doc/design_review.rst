@@ -20,15 +20,15 @@ eight were fixed in the plan, and no requirement was eased.
      - high
      - A writeback starts with WB_HEADER, which holds the victim's 40-bit line address, and
        control books its slots with the FILL_READY.
-     - ``replace``: a dirty, absent victim, with the address and data that memory receives
+     - ``replace`` run, with a dirty, absent victim, with the address and data that memory receives
    * - 2
-     - A partial WRITE reads and rewrites its data pair over four cycles, and a READ issued a
+     - A partial WRITE reads and rewrites its data pair over four cycles, and a READ dispatched a
        cycle later reads the same pair in between. The WRITE's beats had no buffer in the bank.
      - high
      - Control books each bank's data array by cycle (two cycles for a read or full write, four
-       for a partial write, two for a victim read-out). A WRITE issues only when both beats are
+       for a partial write, two for a victim read-out). A WRITE is dispatched only when both beats are
        in the top's buffer.
-     - ``hazards``: partial WRITEs and READs of one line and its pair partner one cycle apart.
+     - ``hazards`` run, with partial WRITEs and READs of one line and its pair partner one cycle apart.
        Pipeline model (data order).
    * - 3
      - A victim answers absent, a core reads it before the eviction and keeps a line that the
@@ -37,7 +37,7 @@ eight were fixed in the plan, and no requirement was eased.
      - A READ of a candidate is answered RETRY (see the second review, case 1). Inner caches
        answer present with a READ outstanding. A victim taken without a presence query is
        invalidated first.
-     - Message model (inclusion). ``hazards``: a READ of the candidate between its answer and
+     - Message model (inclusion). ``hazards`` run, with a READ of the candidate between its answer and
        its eviction.
    * - 4
      - Two FILLs to one set both take the first invalid way. Two write hits to one tag row
@@ -46,7 +46,7 @@ eight were fixed in the plan, and no requirement was eased.
      - high
      - Each bank keeps a reserved mask per set, set in the cycle of the choice. A tag write takes
        the row being written one cycle earlier. NRU chooses only among ways whose EPB is clear.
-     - Pipeline model. ``hazards``: FILL pairs and WRITE pairs to one set 1 to 5 cycles apart.
+     - Pipeline model. ``hazards`` run, with FILL pairs and WRITE pairs to one set 1 to 5 cycles apart.
        ``replace`` for the victim order.
    * - 5
      - Three FILLs fill a bank's fill buffer during two query round trips each, so write data
@@ -56,7 +56,7 @@ eight were fixed in the plan, and no requirement was eased.
        outstanding, so fill data never waits in the slice. Inner dirty data goes to memory
        through the snoop network. Bad response parity counts as present or repeats the
        invalidation, and sets an error bit. An old entry sets a timeout bit.
-     - Message model (progress, no lost write). ``replace``: answers delayed 200 cycles, a WRITE
+     - Message model (progress, no lost write). ``replace`` run, with answers delayed 200 cycles, a WRITE
        to another bank behind the FILLs, and a corrupted response.
    * - 6
      - ``rst_n`` falls with fill data and queries outstanding. If the far end keeps running, its
@@ -64,7 +64,7 @@ eight were fixed in the plan, and no requirement was eased.
      - medium
      - A core reset clears both ends of every ``clk`` port. The slice takes no valid or credit
        until its sweep ends, and its credit counters then start full.
-     - ``core_reset``: a reset with fill data and queries outstanding, then a WRITE on the first
+     - ``core_reset`` run, with a reset with fill data and queries outstanding, then a WRITE on the first
        credit
    * - 7
      - The sweep did not clear the history macros, so the first sampled access wrote X into the

@@ -120,7 +120,7 @@ sent without a credit is ignored and sets the sticky ``err_protocol`` bit.
 Responses use credits held by the slice. The slice starts with 16 response credits when its
 sweep ends and spends one for each transfer on ``rsp_*``. The receiver pulses ``rsp_credit`` when
 it frees a transfer's buffer. The slice books the credits for every transfer a request may need
-before it issues it (two for a READ, four for a FILL's writeback and FILL_READY), so a run of
+before it dispatches it (two for a READ, four for a FILL's writeback and FILL_READY), so a run of
 responses never stops in the middle of a request's transfers.
 
 Queries use credits in the same way. The slice starts with eight query credits when its sweep
@@ -152,9 +152,9 @@ Op  Name       Data beats   Response
 Write data has no ID. Beats belong to WRITE and FILL_DATA requests in request order, two beats
 each, beat 0 (bytes 0 to 31) first. Beats may arrive before or after their request. A request
 never holds up the request port while it waits for its beats. It waits at the head of the queue
-instead, and the slice issues a WRITE or FILL_DATA only once both of its beats are in the buffer.
-A WRITE whose 64 byte enables are all set is a full write, and any other WRITE a partial write,
-which changes only the enabled bytes.
+instead, and the slice dispatches a WRITE or FILL_DATA only once both of its beats are in the
+buffer. A WRITE whose 64 byte enables are all set is a full write, and any other WRITE a partial
+write, which changes only the enabled bytes.
 
 Responses
 ---------
@@ -178,11 +178,11 @@ writeback they are those of the FILL that caused it.
 Timing
 ~~~~~~
 
-Requests leave the queue in request order, and the slice issues one command per cycle, either a
-request from the queue or a step of a fill (a victim search, an eviction or a RETRY of a FILL).
-We call the cycle in which a command issues I. A request on the port in cycle C0 reaches the
-queue in C1 and issues at the earliest in C2. Every transfer then leaves at a fixed offset from
-I:
+Requests leave the queue in request order, and the slice dispatches one command per cycle,
+either a request from the queue or a step of a fill (a victim search, an eviction or a RETRY of
+a FILL). We call the cycle in which a command is dispatched I. A request on the port in cycle C0
+reaches the queue in C1 and is dispatched at the earliest in C2. Every transfer then leaves at a
+fixed offset from I:
 
 ========================================== =================================================
 Command                                    Transfers on ``rsp_*``
@@ -195,11 +195,16 @@ eviction of a clean or invalid victim      FILL_READY at I+10
 victim search, FILL_DATA                   none
 ========================================== =================================================
 
-So a READ that hits and issues at once has its first beat on ``rsp_data`` in C9, nine cycles
-after the request was on the port. The limit is ten. Responses leave in issue order, and the
-transfers of one command are never split by another's (a READ's two beats are back to back, and
-a writeback's four transfers take four consecutive cycles). Because every response has its fixed
-offset, the cycle of a response's first transfer tells the testbench when its request issued.
+So a READ that hits and is dispatched at once has its first beat on ``rsp_data`` in C9, nine
+cycles after the request was on the port. The limit is ten.
+
+An eviction always holds the port cycles I+7 to I+10, even when it sends only FILL_READY, because
+the bank reads the dirty bit after control has dispatched it. A clean eviction therefore leaves
+the port idle for three cycles. With that, responses leave in dispatch order, and the transfers
+of one command are never split by another's (a READ's two beats are back to back, and a
+writeback's four transfers take four consecutive cycles). Because every transfer has its fixed
+offset, the cycle of a response's first transfer tells the testbench when its command was
+dispatched.
 
 Throughput
 ~~~~~~~~~~
@@ -253,7 +258,7 @@ An invalid way is taken with no query at all.
 Bits     Field
 ======== ============================================================================
 [5:0]    query ID
-[7:6]    kind: 0 presence answer, 1 invalidation acknowledge
+[7:6]    kind (0 presence answer, 1 invalidation acknowledge)
 [8]      present
 [9]      inner_dirty (the snoop network wrote the inner caches' modified data to memory)
 [10]     even parity over [5:0] (the XOR of [5:0] and [10] is 0)
@@ -269,7 +274,7 @@ else.
 Eviction
 ~~~~~~~~
 
-The victim's dirty bit is read when the line is evicted, after any WRITE that was issued during
+The victim's dirty bit is read when the line is evicted, after any WRITE that was dispatched during
 its queries. A dirty victim whose inner_dirty is 0 is written back as WB_HEADER and two WB_DATA
 transfers, then FILL_READY follows. A clean victim, an invalid way, or an invalidation
 acknowledged with inner_dirty 1 gives only FILL_READY. In the last case the inner caches' data is
@@ -290,7 +295,8 @@ victim choice and the ``PRED_DROPS`` register.
 
 The predictor keeps 1,024 signed 3-bit counters (-4 to 3) indexed by the PC hint, all 0 after
 the sweep. A fill gets EPB 1 when the counter of its FILL's ``req_pc`` is below zero. The counter
-is read when the FILL issues, so events still waiting in the training queue do not count for it.
+is read when the FILL is dispatched, so events still waiting in the training queue do not count
+for it.
 
 Training uses a fixed sample of 16 of the slice's 256 sets, those with set bits [3:0] equal to
 zero (sets 0, 16, 32 and 48 of every bank). Its history holds eight entries for each sampled set,
@@ -298,9 +304,9 @@ each with a valid bit, an LRU rank (0 to 7), a PC hint and two 16-bit partial ta
 [15:0]) of an incoming and a victim line. Two kinds of event train it:
 
 ACCESS
-  Every READ and WRITE to a sampled set, at issue. For each valid entry of the set, a match of
-  the access's partial tag with the incoming tag increments the entry's counter, and a match
-  with the victim tag decrements it. The matched entry is then invalidated. Counters saturate.
+  Every READ and WRITE to a sampled set, when dispatched. For each valid entry of the set, a
+  match of the access's partial tag with the incoming tag increments the entry's counter, and a
+  match with the victim tag decrements it. The matched entry is then invalidated. Counters saturate.
 
 EVICT
   A fill of a sampled set that evicts a valid victim, at FILL_READY. A match of the victim's
@@ -349,24 +355,24 @@ order is free, the testbench must accept every outcome listed.
      - Outcome
    * - Two requests for one line, from any cores
      - Served in request order. A READ after a WRITE to the line returns the written data.
-   * - READ of a line whose FILL has issued and whose FILL_DATA has not
+   * - READ of a line whose FILL has been dispatched and whose FILL_DATA has not
      - RETRY at I+7, with no lookup. In request order, every READ of the line between its FILL and
        its FILL_DATA is answered RETRY. This holds also for a FILL that is itself answered RETRY,
-       until that RETRY issues.
+       until that RETRY is sent.
    * - READ of a victim candidate
      - RETRY at I+7, with no lookup, from the search that names the candidate until the FILL_DATA
-       of that fill issues. A READ that issues in or after the cycle of the candidate's query on
-       ``qry_valid`` is answered RETRY. One that issues between the FILL and that query may be
+       of that fill is dispatched. A READ dispatched in or after the cycle of the candidate's
+       query on ``qry_valid`` is answered RETRY. One dispatched between the FILL and that query may be
        looked up or answered RETRY (the order is free).
    * - READ of a candidate that was answered present
-     - The candidate is released by the answer. A READ that issues four or more cycles after the
-       answer is on ``qry_rsp`` is looked up normally. One that issues earlier may get either
+     - The candidate is released by the answer. A READ dispatched four or more cycles after the
+       answer is on ``qry_rsp`` is looked up normally. One dispatched earlier may get either
        outcome.
    * - WRITE of a line under query or eviction
      - The WRITE is looked up as usual. A hit writes the data and sets dirty, and the eviction
        then writes the line back. The inner caches never send such a WRITE after an eviction,
        because of rules 1 and 2 above.
-   * - WRITE of a line whose FILL_DATA has not issued
+   * - WRITE of a line whose FILL_DATA has not been dispatched
      - Looked up as usual, so it misses (WRITE_MISS, data dropped). Rule 6 keeps inner caches from
        sending it.
    * - FILL of a line that is present, or whose fill is open
@@ -385,13 +391,13 @@ order is free, the testbench must accept every outcome listed.
        for a partial write). Results do not change.
    * - Response slots
      - A command waits until all its transfer cycles and credits are free. Responses leave in
-       issue order.
+       dispatch order.
    * - Write data of several WRITE and FILL_DATA requests
      - Beats are matched to requests in request order, two per request.
    * - Queue head waiting for its beats
-     - Later requests wait behind it. Fill steps still issue.
+     - Later requests wait behind it. Fill steps still go.
    * - A FILL whose counter is being trained
-     - The EPB uses the counter as it stands when the FILL issues.
+     - The EPB uses the counter as it stands when the FILL is dispatched.
    * - ``err_clear`` in the cycle of a new error
      - The new error stays set.
 

@@ -17,7 +17,7 @@ when the set holds fewer ways than there are lines. Each inner cache holds a lin
 or modified, and keeps the behaviour that Slice interface lists under What the slice relies on.
 The run has four new READs and two stores in all, and one query response with bad parity.
 
-The slice issues the queue head atomically, as READ (hit, miss or RETRY), WRITE (hit or miss),
+The slice takes the queue head atomically, as READ (hit, miss or RETRY), WRITE (hit or miss),
 FILL or FILL_DATA. Its tracker searches, queries, evicts and commits as separate steps, with the
 victim search of the slice and the presence limit scaled as described below. The snoop network
 asks both inner caches and answers with present and inner_dirty, and repeats its stored
@@ -52,7 +52,7 @@ Pipeline model
 The bank has one set of three ways in two tag rows (ways 0 and 1 in one, way 2 in the other),
 four lines and two tracker entries. A command passes T1 (tag read), T2 (compare, and forwarding
 of the T3 write) and T3 (NRU, victim search, reservation, tag write), exactly as in the bank. Only
-the row of the changed way is written. Control issues at most one command per cycle and obeys
+the row of the changed way is written. Control dispatches at most one command per cycle and obeys
 the tag slot rule and the data array booking of the plan. Fills arrive, queries are answered and
 fill data arrives at any cycle. Control turns a READ of a line under a fill or an eviction into a
 RETRY, so such READs never reach the tags.
@@ -64,7 +64,7 @@ Check                           Meaning
 =============================== ===================================================================
 no stale row                    the row a command uses in T3 equals the tag macros at that moment
 no tag collision                no cycle both reads and writes the tag macros
-data order                      data array uses never overlap and stay in issue order
+data order                      data array uses never overlap and stay in dispatch order
 two fills never take one way    a search never picks a way that another fill holds
 eviction of the queried line    FINISH invalidates exactly the line that was queried
 fill into a free way            COMMIT writes a reserved, invalid way
@@ -100,7 +100,7 @@ We had to settle these while writing the models:
    passed 31 million states in ten minutes without finishing. The EPB only reorders the choice
    among the same free ways, and the victim order is checked by the testbench.
 8. The pipeline model has no progress check. An idle cycle is always possible and every booking
-   ends within seven cycles, so a waiting command can always issue. Deadlock is the message
+   ends within seven cycles, so a waiting command can always be dispatched. Deadlock is the message
    model's job.
 
 What they leave out
@@ -119,15 +119,15 @@ Results
 ============ ============ =============== ========= ======================================
 Model        States       Rules fired     Time      Result
 ============ ============ =============== ========= ======================================
-messages     1,530,236    5,549,921       68 s      no error, all 9 cover points reached
-pipeline     2,276,056    9,434,880       45 s      no error, all 8 cover points reached
+messages     1,530,236    5,549,921       72 s      no error, all 9 cover points reached
+pipeline     2,276,056    9,434,880       46 s      no error, all 8 cover points reached
 ============ ============ =============== ========= ======================================
 
-The cover points show that the cases of interest are reached: in the message model a READ retried
-during a fill and under an eviction, a WRITE to a victim candidate, a dirty victim written back,
-an invalidation of a modified inner copy and a repeated invalidation, and in the pipeline model
-forwarding that changes a row, two searches one cycle apart, and a search one cycle after an
-eviction and after a fill of its own line.
+The cover points show that the cases of interest are reached. In the message model they include
+a READ retried during a fill and under an eviction, a WRITE to a victim candidate, a dirty victim
+written back, an invalidation of a modified inner copy and a repeated invalidation. In the
+pipeline model they include forwarding that changes a row, two searches one cycle apart, and
+searches one cycle after an eviction and after a fill of the same line.
 
 Two facts about the bank came out of the covers. Tag writes one cycle apart happen only as a
 WRITE or COMMIT followed by a FINISH, because the data array booking keeps READ, WRITE and COMMIT
@@ -151,44 +151,44 @@ check that the models find them. Each counterexample is a case in the testbench 
    * - A READ of a candidate waits at the queue head instead of RETRY
      - Deadlock in 38 steps. Core 0's READ of line V waits at the queue head for V's eviction,
        which waits for the invalidation that core 0 holds back until its READ is answered.
-     - ``hazards``: a READ of V from the core that V's invalidation waits for
+     - ``hazards`` run, with a READ of V from the core that V's invalidation waits for
    * - A READ of a line under a fill waits at the queue head
      - Deadlock in 18 steps. The FILL_DATA that would end the fill is queued behind the READ.
-     - ``hazards``: a READ of X between FILL and FILL_DATA of X
+     - ``hazards`` run, with a READ of X between FILL and FILL_DATA of X
    * - The victim's dirty bit is taken at the search
-     - Lost write in 37 steps. A WRITE of the candidate issues during its query, and the eviction
+     - Lost write in 37 steps. A WRITE of the candidate is dispatched during its query, and the eviction
        drops the line as clean.
-     - ``hazards``: a WRITE of the candidate during its query, then its writeback data checked
+     - ``hazards`` run, with a WRITE of the candidate during its query, then its writeback data checked
    * - A bad invalidation acknowledge is answered by a new INVALIDATE
      - Lost write in 47 steps. The new acknowledge says clean, and the slice's older copy
        overwrites the inner caches' data in memory.
-     - ``replace``: a corrupted acknowledge with inner_dirty 1, no writeback expected
+     - ``replace`` run, with a corrupted acknowledge with inner_dirty 1, no writeback expected
    * - A READ of a candidate under query is looked up
      - Inclusion broken in 37 steps. The READ hits between the absent answer and the eviction.
-     - ``hazards``: a READ of the candidate after its query leaves
+     - ``hazards`` run, with a READ of the candidate after its query leaves
    * - An inner cache answers absent with a READ outstanding
      - Inclusion broken in 39 steps.
-     - ``replace``: the testbench's inner caches answer present with a READ outstanding
+     - ``replace`` run, with the testbench's inner caches answer present with a READ outstanding
    * - An inner cache acknowledges an invalidation before its WRITE_ACK
      - Lost write in 44 steps. The WRITE then misses the evicted line.
-     - ``hazards``: an invalidation of a line with a WRITE outstanding
+     - ``hazards`` run, with an invalidation of a line with a WRITE outstanding
    * - No forwarding from T3 to T2
-     - Stale row in 22 steps. A FINISH issues one cycle after another fill's COMMIT to the set
+     - Stale row in 22 steps. A FINISH is dispatched one cycle after another fill's COMMIT to the set
        and rebuilds its row without the new line.
-     - ``hazards``: two fills to one set whose FILL_DATA and eviction meet, and a FILL of X right
+     - ``hazards`` run, with two fills to one set whose FILL_DATA and eviction meet, and a FILL of X right
        after the FILL_DATA of X (RETRY and ``err_protocol`` expected)
    * - No tag slot rule
      - Tag read and write in one cycle, 11 steps (a SEARCH two cycles after a FINISH).
-     - ``hazards``: commands to one bank at every offset after a WRITE hit
+     - ``hazards`` run, with commands to one bank at every offset after a WRITE hit
    * - The way is reserved at the eviction, not at the search
      - Two fills take one way in 9 steps (two SEARCHes two cycles apart on an empty set).
-     - ``hazards``: FILL pairs to one set 1 to 5 cycles apart
+     - ``hazards`` run, with FILL pairs to one set 1 to 5 cycles apart
    * - The search does not check whether the FILL's line is present
      - The line is valid in two ways, 29 steps.
-     - ``hazards``: a FILL of a present line, RETRY and ``err_protocol`` expected
+     - ``hazards`` run, with a FILL of a present line, RETRY and ``err_protocol`` expected
    * - No data array booking
      - Two READs one cycle apart share the data array, 2 steps.
-     - ``hazards``: partial WRITEs and READs of one line one cycle apart
+     - ``hazards`` run, with partial WRITEs and READs of one line one cycle apart
 
 The step counts are those of the traces that Rumur printed. With four threads a trace need not be
 the shortest.

@@ -59,15 +59,15 @@ collar.
 Pipeline
 --------
 
-Cycles are counted from the port. The command issues from control's issue register, loaded at the
-end of cycle I. A READ that hits and issues at once goes through:
+Cycles are counted from the port. Commands leave control from its dispatch register, loaded at the
+end of cycle I. A READ that hits and is dispatched at once goes through:
 
 ======= ======= =========== ====================================================================
 Cycle   Name    Where       Work
 ======= ======= =========== ====================================================================
 C0              top, south  request in the port register
 C1              control     request enters the queue
-C2      I       control     queue head checked and loaded into the issue register
+C2      I       control     queue head checked and loaded into the dispatch register
 C3      T0      top         command crosses to the bank and is registered there
 C4      T1      bank        tag macros read, address from the command register
 C5      T2      bank        16-way tag compare, parity, forwarding, hit vector register
@@ -79,7 +79,7 @@ C9              top, south  beat 0 on ``rsp_data``, beat 1 in C10
 
 The hit latency is therefore 9 cycles against the limit of 10, and the spare cycle is kept for a
 wire stage that placement may show is needed. The status of a command is registered in the bank
-at the end of T3, so control can issue the next step of a fill at I+5 at the earliest.
+at the end of T3, so control can dispatch the next step of a fill at I+5 at the earliest.
 
 Every command has fixed response slots at the port:
 
@@ -93,10 +93,10 @@ FINISH, otherwise               I+10
 SEARCH, COMMIT                  none
 =============================== ===========================================
 
-A fill takes several commands. A FILL issues as SEARCH, which chooses a candidate in T3 and
-reports it. Control then sends queries and issues further SEARCHes until it has a victim, then
+A fill takes several commands. A FILL is dispatched as SEARCH, which chooses a candidate in T3 and
+reports it. Control then sends queries and dispatches further SEARCHes until it has a victim, then
 FINISH, which invalidates the victim's tag entry, reads its data for a writeback and sends
-FILL_READY. FILL_DATA issues as COMMIT, which writes the new tag entry and the data.
+FILL_READY. FILL_DATA is dispatched as COMMIT, which writes the new tag entry and the data.
 
 The victim search follows section III-A of the reference. It skips ways reserved by another fill
 and ways found present for this fill, and takes the first invalid way, else the first valid way
@@ -118,7 +118,7 @@ shows these rules to be sufficient.
 Resource booking
 ~~~~~~~~~~~~~~~~
 
-Control issues one command per cycle in total, and it issues a command only when all of the
+Control dispatches one command per cycle in total, and it dispatches a command only when all of the
 following are free:
 
 =============================== =================================================================
@@ -128,14 +128,16 @@ data array of the bank          READ T3 and T4, full WRITE T3 and T4 (write), pa
                                 T6 (read T3 and T4, write T5 and T6), COMMIT T3 and T4 (write),
                                 FINISH T4 and T5 (read)
 tag macros of the bank          WRITE, COMMIT and FINISH write at T3, so no command to that bank
-                                issues two cycles after one of them
+                                is dispatched two cycles after one of them
 write data bus                  a WRITE or COMMIT pops the buffer's head line in I, and the top
-                                drives beat 0 in I+1 and beat 1 in I+2, so no two of them issue
-                                in consecutive cycles
-return slots                    a bitmap of future port cycles, every slot of the command free
+                                drives beat 0 in I+1 and beat 1 in I+2, so no two of them are
+                                dispatched in consecutive cycles
+return slots                    a bitmap of future port cycles, every slot of the command free.
+                                A FINISH books all four, because the bank reads the dirty bit
+                                after dispatch.
 response credits                one credit for each slot the command may use
 query credits                   one for each query (taken when the query is sent)
-tracker entries                 a FILL issues only with a free entry
+tracker entries                 a FILL is dispatched only with a free entry
 =============================== =================================================================
 
 A tracker step that has waited 15 cycles stops the queue until it goes, so a steady stream of
@@ -311,7 +313,7 @@ bank              16 x 16.72 x 84.0, 2 x 33.25 x    25,584      2,750        52,
 control           8.36 x 28.0, 4 x 6.08 x 16.8      643         2,500        6,044 at 52%  6,300
 ================= ================================= =========== ============ ============= ========
 
-The bank's height follows from its macros: four data macros of 84 um stacked make 336 um, a tag
+The bank's height follows from its macros. Four data macros of 84 um stacked make 336 um, a tag
 macro adds 46.8 um and the command entry about 20 um, which is 403 um. The width is then 52,470 /
 403 = 130 um, planned as 131 um (53.7%). The four data columns take 67 um of the width, which
 leaves two logic channels of about 32 um. Control gets the 42 um height of the strip under the
@@ -364,9 +366,9 @@ At the slice's own ports, the south inputs arrive 445 ps into the period, which 
 466 ps, so its registers sit in the north band at the channel. A ring segment of about 190 um
 costs about 95 ps, well inside the 576 ps left after the 500 ps budget at either edge.
 
-The tag read is the tightest memory path: 218 ps clock to output, 240 ps with the derate, leaves
-836 ps for the wire, the 16-way compare, the parity and the forwarding multiplexer before the hit
-vector register.
+The tag read is the tightest memory path. The macro takes 218 ps from clock to output (240 ps
+with the derate), which leaves 836 ps of the period, after the uncertainty, for the wire, the
+16-way compare, the parity and the forwarding multiplexer before the hit vector register.
 
 Throughput
 ~~~~~~~~~~

@@ -479,7 +479,7 @@ endruleset;
 
 ruleset epb: boolean do
 
-  rule "slice issues the queue head"
+  rule "slice takes the queue head"
     request_count > 0 & response_count < RSP_DEPTH &
     (request_queue[0].op = FILL | !epb)
   ==>

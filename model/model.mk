@@ -22,6 +22,7 @@ $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
 	@start=$$(date +%s); \
 	timeout $(MODEL_SECONDS) ./$< > $@.run 2>&1; status=$$?; \
 	end=$$(date +%s); \
-	grep -v -e 'states explored' -e 'constraints proved' $@.run | tail -n 60; \
+	grep -v -e 'states explored' -e 'constraints proved' -e '^Rule ' -e ':' $@.run | tail -n 30; \
+	grep -m 3 -e 'failed' -e 'deadlock' -e 'rror' $@.run | grep -v 'No error'; \
 	echo "$*: $$((end - start)) s, exit $$status"; \
 	test $$status -eq 0 && mv $@.run $@

@@ -125,7 +125,7 @@ begin
   return WAYS;
 end;
 
--- Control: issue rules
+-- Control: dispatch rules
 
 function holds(t: tracker_t; w: way_t): boolean;
 begin
@@ -181,8 +181,8 @@ begin
   end;
 end;
 
--- The tag macro is single-ported, so nothing issues two cycles after a
--- command that may write tags: its T1 read would meet that T3 write.
+-- The tag macro is single-ported, so nothing is dispatched two cycles after
+-- a command that may write tags. Its T1 read would meet that T3 write.
 function tag_slot_free(): boolean;
 begin
   return !writes_tags(pipe[2].op);
@@ -192,7 +192,7 @@ procedure book(op: op_t; full: boolean);
 begin
   if uses_data(op) then
     assert forall k: slot_t do k < first_slot(op, full) | !busy[k] end
-      "data array used out of issue order";
+      "data array used out of dispatch order";
     for k: slot_t do
       if k >= first_slot(op, full) & k <= last_slot(op, full) then
         busy[k] := true;
@@ -331,9 +331,9 @@ begin
   end;
 end;
 
--- One clock cycle of the bank, with the command that control issues in it
+-- One clock cycle of the bank, with the command that control dispatches in it
 
-procedure clock(issue: command_t);
+procedure clock(command: command_t);
 var next_tags: set_t;
 var wrote: boolean;
 var wrote_row: row_t;
@@ -369,7 +369,7 @@ begin
 
   pipe[3] := pipe[2];
   pipe[2] := pipe[1];
-  pipe[1] := issue;
+  pipe[1] := command;
 
   for k: slot_t do
     if k < HORIZON - 1 then
@@ -413,7 +413,7 @@ begin
 end;
 
 ruleset l: line_t do
-  rule "issue READ"
+  rule "send READ"
     tag_slot_free() & data_free(READ, true) & !line_busy(l)
   ==>
   var c: command_t;
@@ -427,7 +427,7 @@ ruleset l: line_t do
 endruleset;
 
 ruleset l: line_t; full: boolean do
-  rule "issue WRITE"
+  rule "send WRITE"
     tag_slot_free() & data_free(WRITE, full)
   ==>
   var c: command_t;
@@ -443,7 +443,7 @@ endruleset;
 
 ruleset t: tracker_t do
 
-  rule "issue SEARCH"
+  rule "send SEARCH"
     tag_slot_free() & tracker[t].phase = WANT_SEARCH
   ==>
   var c: command_t;
@@ -461,7 +461,7 @@ ruleset t: tracker_t do
     clock(c);
   end;
 
-  rule "issue FINISH"
+  rule "send FINISH"
     tag_slot_free() & data_free(FINISH, true) & tracker[t].phase = WANT_FINISH
   ==>
   var c: command_t;
@@ -475,7 +475,7 @@ ruleset t: tracker_t do
     clock(c);
   end;
 
-  rule "issue COMMIT"
+  rule "send COMMIT"
     tag_slot_free() & data_free(COMMIT, true) & tracker[t].phase = WANT_COMMIT
   ==>
   var c: command_t;
