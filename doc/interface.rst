@@ -412,8 +412,8 @@ the write data buffer, the tracker entries, responses and queries not yet sent, 
 queue and the sticky bits. No valid, credit or ready is taken or given. After ``rst_n`` rises the
 slice spends exactly 64 cycles clearing every tag row of the four banks, the 64 counter rows and
 the 32 history rows (valid 0, ranks in way order). All lines are then invalid, so a core reset
-also loses the slice's dirty data, and every counter is 0. When the sweep ends, ``STATUS.ready``
-becomes 1, the eight ``req_credit`` pulses follow and ``wdat_ready`` rises.
+also loses the slice's dirty data, and every counter is 0. When the sweep ends the eight
+``req_credit`` pulses begin, and ``wdat_ready`` and ``STATUS.ready`` rise with the first of them.
 
 The state at both ends of every port across a core reset is:
 

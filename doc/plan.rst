@@ -170,9 +170,10 @@ Each bank to control, a status bus registered in the bank at the end of T3:
 ============== ===== ===================================================================
 Signal         Width Meaning
 ============== ===== ===================================================================
-sts_valid      1     for READ, WRITE and SEARCH
+sts_valid      1     for READ, WRITE, SEARCH and FINISH
 sts_entry      3     echo of ``cmd_entry``
-sts_hit        1     READ or WRITE hit, or SEARCH found the FILL's line present
+sts_hit        1     READ or WRITE hit, SEARCH found the FILL's line present, or FINISH
+                     writes back (control then keeps all four response credits)
 sts_found      1     SEARCH found a candidate
 sts_invalid    1     the candidate way is invalid
 sts_way        4     candidate or hit way
