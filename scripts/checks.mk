@@ -1,0 +1,33 @@
+# The project's own checks, beside the sign-off command's
+
+CHECK_LEVELS = llc_bank llc_ctrl llc_slice
+PARTITIONS = llc_bank llc_ctrl
+TARGET_LEVELS ?= $(PARTITIONS)
+
+.PHONY: check-floorplan check-scan-shift check-xcheck check-targets check-faults
+.PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-scan-shift-,$(CHECK_LEVELS))
+
+# Floorplan and scan targets of the placed partitions. The top has its own
+# target, for when it is placed on the partitions' real abstracts.
+check-floorplan: $(addprefix check-floorplan-,$(PARTITIONS))
+
+$(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%:
+	python3 scripts/check_floorplan.py $*
+
+# Scan shift through every chain of the placed netlists
+check-scan-shift: $(addprefix check-scan-shift-,$(PARTITIONS))
+
+$(addprefix check-scan-shift-,$(CHECK_LEVELS)): check-scan-shift-%:
+	python3 scripts/scan_shift.py $*
+
+# No unknown control output of the slice RTL after reset
+check-xcheck:
+	scripts/xcheck.sh
+
+# Targets table over the partitions, and the top once it is placed
+check-targets:
+	python3 scripts/check_targets.py $(TARGET_LEVELS)
+
+# Every check above on a bad copy of its input, where it must fail
+check-faults:
+	python3 tests/checks/faults.py

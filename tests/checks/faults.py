@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+"""Each check must fail on a bad copy of its real input"""
+
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(PROJECT / "scripts"))
+from layout import placed_def, results_dir  # noqa: E402
+
+WORK = PROJECT / "build" / "checks" / "faults"
+LEVEL = "llc_bank"
+
+
+def run(command):
+    result = subprocess.run(command, cwd=PROJECT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def component(text, name):
+    """The DEF line of a component, by its name as the DEF writes it"""
+    match = re.search(rf"^(\s+- {re.escape(name)} \S+ .*?\( )(-?\d+) (-?\d+)( \) )(\w+)( ;)$", text, re.M)
+    if not match:
+        raise SystemExit(f"no component {name} in the DEF")
+    return match
+
+
+MACRO = r"u_data.g_macro\[1\].u_sram.u_macro"
+
+
+def rotated_macro(text):
+    # The second data column faces the first over the west channel. Turned
+    # round, its pins face the third column.
+    match = component(text, MACRO)
+    return text.replace(match.group(0), match.expand(r"\1\2 \3\4FN\6"))
+
+
+def cell_in_halo(text):
+    # An inverter or buffer half a micron west of the same macro
+    macro = component(text, MACRO)
+    cell = component(text, re.search(r"^\s+- (\S+) (?:INV|BUF)x\S+ ", text, re.M).group(1))
+    x = int(macro.group(2)) - 500 - 216
+    y = int(macro.group(3)) + 20250
+    return text.replace(cell.group(0), cell.expand(rf"\g<1>{x} {y}\4N\6"))
+
+
+def pin_on_wrong_edge(text):
+    # bist_run belongs on the north edge: put it on the south one.
+    match = re.search(r"(- bist_run .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))", text, re.S)
+    return text.replace(match.group(0), match.expand(r"\g<1>\2 42\4"))
+
+
+def all_slvt(text):
+    return re.sub(r"(\S+_ASAP7_75t_)(R|L) ", r"\1SL ", text)
+
+
+def swapped_flops(chains):
+    rows = [line.split("\t") for line in chains.splitlines()]
+    first = rows.index(next(row for row in rows if row[:2] == ["3", "10"]))
+    rows[first][2], rows[first + 1][2] = rows[first + 1][2], rows[first][2]
+    return "".join("\t".join(row) + "\n" for row in rows)
+
+
+def cut_scan_net(netlist, chains):
+    # SI of the hundredth flop of chain 5 left open
+    name = next(line.split("\t")[2].strip() for line in chains.splitlines() if line.startswith("5\t100\t"))
+    name = "\\" + name.replace("\\", "") + " "
+    start = netlist.index(name)
+    end = netlist.index(";", start)
+    block = netlist[start:end]
+    return netlist[:start] + re.sub(r"\.SI\([^)]*\)", ".SI()", block) + netlist[end:]
+
+
+def main():
+    WORK.mkdir(parents=True, exist_ok=True)
+    placed = placed_def(LEVEL)
+    text = placed.read_text()
+    chains = (results_dir(LEVEL) / "scan_chains.tsv").read_text()
+
+    def write(name, content):
+        path = WORK / name
+        path.write_text(content)
+        return str(path)
+
+    floorplan = ["python3", "scripts/check_floorplan.py", LEVEL, "--def"]
+    checks = [
+        ("floorplan: macro turned", floorplan + [write("rotated_macro.def", rotated_macro(text))],
+         r"faces its pins east onto"),
+        ("floorplan: cell in a halo", floorplan + [write("cell_in_halo.def", cell_in_halo(text))],
+         r"in the halo of u_data\.g_macro"),
+        ("floorplan: pin on the wrong edge", floorplan + [write("pin_on_wrong_edge.def", pin_on_wrong_edge(text))],
+         r"bist_run on south, not north"),
+        ("floorplan: chain out of order",
+         floorplan + [str(placed), "--chains", write("swapped_flops.tsv", swapped_flops(chains))],
+         r"chain 3 position 10: SI of"),
+        ("targets: SLVT share", ["python3", "scripts/check_targets.py", LEVEL, "--def",
+                                 f"{LEVEL}={write('all_slvt.def', all_slvt(text))}"],
+         r"FAIL llc_bank: SLVT share of the layout"),
+        ("xcheck: reset skipped", ["scripts/xcheck.sh", "SKIP_RESET=1"],
+         r"xcheck: req_credit unknown at cycle"),
+    ]
+
+    # The scan shift writes the netlist that its fault is cut from.
+    status, output = run(["python3", "scripts/scan_shift.py", LEVEL])
+    netlist = PROJECT / "build" / "checks" / LEVEL / f"{LEVEL}.v"
+    if status != 0 or not netlist.exists():
+        print(f"scan shift of the real {LEVEL} netlist did not pass:\n{output}")
+        return 1
+    checks.append(("scan shift: a scan net cut",
+                   ["python3", "scripts/scan_shift.py", LEVEL, "--netlist",
+                    write("cut_scan_net.v", cut_scan_net(netlist.read_text(), chains))],
+                   r"scan shift: chain 5 of \d+ flops"))
+
+    # The real inputs, so that no message comes from a fault of their own
+    real = {
+        "floorplan": run(floorplan[:-1])[1],
+        "targets": run(["python3", "scripts/check_targets.py", LEVEL])[1],
+        "xcheck": run(["scripts/xcheck.sh"])[1],
+        "scan shift": output,
+    }
+
+    passed = failed = 0
+    for name, command, message in checks:
+        status, output = run(command)
+        caught = status == 1 and re.search(message, output)
+        clean = not re.search(message, real[name.split(":")[0]])
+        if caught and clean:
+            passed += 1
+            print(f"ok    {name}")
+        else:
+            failed += 1
+            reason = "the real input shows it too" if not clean else f"exit {status}, no '{message}'"
+            print(f"FAIL  {name}: {reason}\n{output[-1500:]}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
