@@ -8,7 +8,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(PROJECT / "scripts"))
-from layout import placed_def, results_dir  # noqa: E402
+from layout import CheckError, placed_def, results_dir  # noqa: E402
 
 WORK = PROJECT / "build" / "checks" / "faults"
 LEVEL = "llc_bank"
@@ -75,9 +75,13 @@ def cut_scan_net(netlist, chains):
 
 def main():
     WORK.mkdir(parents=True, exist_ok=True)
-    placed = placed_def(LEVEL)
-    text = placed.read_text()
-    chains = (results_dir(LEVEL) / "scan_chains.tsv").read_text()
+    try:
+        placed = placed_def(LEVEL)
+        text = placed.read_text()
+        chains = (results_dir(LEVEL) / "scan_chains.tsv").read_text()
+    except (CheckError, OSError) as error:
+        print(f"no real input to spoil: {error}")
+        return 2
 
     def write(name, content):
         path = WORK / name
