@@ -7,3 +7,9 @@ all: place-llc_bank place-llc_ctrl
 
 include tools/flow.mk
 include $(wildcard flow/llc_*/llc_*.mk)
+
+# Equivalence, the project's own checks, the protocol models and the landing checks
+include tools/eqcheck.mk
+include scripts/checks.mk
+include model/model.mk
+include .ci/ci.mk
