@@ -1,9 +1,10 @@
 # Bungoma-LLC implementation
-# The levels' own targets (synth-NAME, floorplan-NAME, place-NAME) come from
-# their fragments in flow/, and every tool call from tools/flow.mk.
+# The levels' own targets (synth-NAME through route-NAME, gds-NAME,
+# handoff-NAME, eco-NAME) come from their fragments in flow/, and every
+# tool call from tools/flow.mk.
 
 .PHONY: all
-all: place-llc_bank place-llc_ctrl
+all: handoff-llc_bank handoff-llc_ctrl
 
 include tools/flow.mk
 include $(wildcard flow/llc_*/llc_*.mk)

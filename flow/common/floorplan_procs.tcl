@@ -55,7 +55,8 @@ proc place_edge_pins {edge from to names} {
 }
 
 # Stretches of one die edge, {from to} in um and longer than least, that no
-# macro placed flush with the rows' edge covers
+# macro placed flush with the rows' edge covers. Macros kept on the track
+# pitch stand a few nanometres short of the edge and count as flush.
 proc open_stretches {edge {least 10.0}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -63,6 +64,7 @@ proc open_stretches {edge {least 10.0}} {
   set along_x [expr {$edge eq "top" || $edge eq "bottom"}]
   set length [ord::dbu_to_microns [expr {$along_x ? [$die dx] : [$die dy]}]]
 
+  set near [ord::microns_to_dbu 0.1]
   set covered {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -70,10 +72,10 @@ proc open_stretches {edge {least 10.0}} {
     }
     set box [$inst getBBox]
     set touches [switch $edge {
-      top { expr {[$box yMax] >= [$core yMax]} }
-      bottom { expr {[$box yMin] <= [$core yMin]} }
-      left { expr {[$box xMin] <= [$core xMin]} }
-      right { expr {[$box xMax] >= [$core xMax]} }
+      top { expr {[$box yMax] >= [$core yMax] - $near} }
+      bottom { expr {[$box yMin] <= [$core yMin] + $near} }
+      left { expr {[$box xMin] <= [$core xMin] + $near} }
+      right { expr {[$box xMax] >= [$core xMax] - $near} }
     }]
     if {$touches} {
       if {$along_x} {
@@ -97,4 +99,14 @@ proc open_stretches {edge {least 10.0}} {
     lappend stretches [list $start $length]
   }
   return $stretches
+}
+
+# Rounds a coordinate in um down (or up) to a multiple of a layer's pitch.
+# The fakeram and fakeregfile pins sit on that pitch with the same offset
+# as the tracks, so a macro at such a coordinate has its pins on tracks.
+proc on_pitch {value layer {direction down}} {
+  set pitch [[[[ord::get_db] getTech] findLayer $layer] getPitch]
+  set steps [expr {double([ord::microns_to_dbu $value]) / $pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+  return [ord::dbu_to_microns [expr {int($steps) * $pitch}]]
 }

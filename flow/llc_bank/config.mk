@@ -15,7 +15,8 @@ export MACRO_POWER = fakeram_256x128 2.5e-3 fakeram7_64x256 2.0e-3
 # Floorplan
 # 54% of the die: (27,694 um2 synthesized + 3,691 flops x 0.073 um2 for the
 # scan flops) / 0.54 = 51,783 um2, over a height of 403.38 um: 382.8 um of
-# data and tag macros and a 20 um south band for the command entry. The
+# data and tag macros, 1.9 um of gaps between them and an 18 um south band
+# for the command entry. The
 # rows stop one row short of the north and south edges, where the rail at
 # the edge would get no vias to the straps.
 export DIE_AREA = 0 0 128.358 403.38
@@ -29,5 +30,5 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export SCAN_TCL = $(LEVEL_DIR)/scan.tcl
 export PLACE_DENSITY = 0.50

@@ -16,9 +16,14 @@ set tag_macros [macros_of fakeram7_64x256]
 lassign [master_size fakeram_256x128] data_width data_height
 lassign [master_size fakeram7_64x256] tag_width tag_height
 
-# Columns reach the north edge of the rows, and the outer two stand on the tags.
-set column_bottom [expr {$core_top - 4 * $data_height}]
-set tag_bottom [expr {$column_bottom - $tag_height}]
+# Columns reach the north edge of the rows, and the outer two stand on the
+# tags. The M4 pins on the macros' edges need their columns on the M4
+# pitch, which leaves a few nanometres above the top macro. Stacked macros
+# keep ten M4 tracks apart: abutted, the wire into the lowest pin of one
+# came too close to the macro below.
+set gap [on_pitch 0.5 M4]
+set column_bottom [on_pitch [expr {$core_top - 4 * $data_height - 3 * $gap}] M4]
+set tag_bottom [expr {$column_bottom - $gap - $tag_height}]
 set channel [expr {($width - 4 * $data_width) / 2}]
 
 # Data macros
@@ -33,7 +38,7 @@ foreach name $data_macros {
   set pair [expr {$index / 2}]
   set column [expr {2 * ($pair / 4) + $index % 2}]
   set row [expr {$pair % 4}]
-  set location [list [lindex $column_x $column] [expr {$column_bottom + $row * $data_height}]]
+  set location [list [lindex $column_x $column] [expr {$column_bottom + $row * ($data_height + $gap)}]]
   place_macro -macro_name $name -location $location -orientation [lindex $column_orient $column] -exact
   incr index
 }

@@ -28,5 +28,5 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export SCAN_TCL = $(LEVEL_DIR)/scan.tcl
 export PLACE_DENSITY = 0.60

@@ -1,7 +1,7 @@
 # Control power grid
-# The same rails and straps as the bank. The regfiles lie turned, so their M4
-# supply stripes run north and south under the M5 straps, and they are
-# joined to the M6 straps instead.
+# The same rails and straps as the bank. Every regfile is wider than the
+# M5 strap pitch, so each of its M4 supply stripes crosses a strap of its
+# own net.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -19,4 +19,4 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Macros
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_32x46} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M6}
+add_pdn_connect -grid macros -layers {M4 M5}

@@ -6,7 +6,14 @@ set width [ord::dbu_to_microns [[$block getDieArea] dx]]
 
 # South edge: requests and credits between the two macro groups, under the
 # top's request port registers
-lassign [lindex [open_stretches bottom] 0] gap_from gap_to
+set gap_from 0
+set gap_to 0
+foreach stretch [open_stretches bottom] {
+  lassign $stretch from to
+  if {$to - $from > $gap_to - $gap_from} {
+    lassign $stretch gap_from gap_to
+  }
+}
 place_edge_pins bottom [expr {$gap_from + 1}] [expr {$gap_to - 1}] \
   [ports_in_order req_credit req_valid req_op* req_addr* req_pc* req_src* req_id* clk rst_n \
      rsp_credit wbuf_lines* wbuf_head_full wbuf_pop wbuf_bank*]

@@ -1,0 +1,46 @@
+# Timing ECO on the routed partition
+# Reads the finished database with its extracted wires, repairs hold and
+# setup, and routes again only what the repair touched.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+
+puts "Before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# Wires of the touched nets
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Results
+write_db $::env(RESULTS_DIR)/7_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/7_eco.def
+write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/7_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/7_eco.spef
+
+puts "After the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
