@@ -19,8 +19,12 @@ flow_make = $(MAKE) --no-print-directory \
 	-o $(call level_results,$(1))/1_2_yosys.v \
 	-o $(call level_results,$(1))/1_2_yosys.sdc
 
+# A partition goes from RTL to its handoff in build/NAME/final: the
+# netlists, DEF, GDS, scan chain order, abstract and timing views.
+# handoff-NAME takes them from the finished database, and eco-NAME repairs
+# that database and takes them from the repair.
 define partition
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) clean-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) handoff-$(1) eco-$(1) clean-$(1)
 synth-$(1):
 	$$(call flow_make,$(1)) synthesis
 
@@ -29,6 +33,21 @@ floorplan-$(1): synth-$(1)
 
 place-$(1): floorplan-$(1)
 	$$(call flow_make,$(1)) place place-views
+
+cts-$(1): place-$(1)
+	$$(call flow_make,$(1)) cts cts-views
+
+route-$(1): cts-$(1)
+	$$(call flow_make,$(1)) route route-views
+
+gds-$(1): route-$(1)
+	$$(call flow_make,$(1)) finish gds finish-views
+
+handoff-$(1): gds-$(1)
+	$$(call flow_make,$(1)) handoff
+
+eco-$(1): gds-$(1)
+	$$(call flow_make,$(1)) eco handoff HANDOFF_STAGE=7_eco
 
 clean-$(1):
 	rm -rf $(PROJECT_DIR)/build/$(1)
