@@ -44,10 +44,10 @@ gds-$(1): route-$(1)
 	$$(call flow_make,$(1)) finish gds finish-views
 
 handoff-$(1): gds-$(1)
-	$$(call flow_make,$(1)) handoff
+	$$(call flow_make,$(1)) handoff-files
 
 eco-$(1): gds-$(1)
-	$$(call flow_make,$(1)) eco handoff HANDOFF_STAGE=7_eco
+	$$(call flow_make,$(1)) eco handoff-files HANDOFF_STAGE=7_eco
 
 clean-$(1):
 	rm -rf $(PROJECT_DIR)/build/$(1)

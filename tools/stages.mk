@@ -140,6 +140,6 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib: $(VIEW_INPUTS)
 	VIEW_CORNER=fast VIEW_LIB=$@ LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
 	  $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl > $(LOG_DIR)/views_fast.log 2>&1
 
-.PHONY: handoff FORCE
-handoff: $(HANDOFF_FILES)
+.PHONY: handoff-files FORCE
+handoff-files: $(HANDOFF_FILES)
 FORCE:
