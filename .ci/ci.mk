@@ -14,4 +14,4 @@ ci-early-llc_ctrl:
 	signoff run signoff/llc_ctrl.toml --early $(call level_results,llc_ctrl)/1_2_yosys.v -j 4 --out $(CI_OUT)/early-llc_ctrl
 
 ci-early-llc_slice:
-	signoff run signoff/llc_slice.toml --early $(call level_results,llc_slice)/1_2_yosys.v -j 4 --out $(CI_OUT)/early-llc_slice
+	signoff run signoff/llc_slice.toml -D partitions=rtl --early $(call level_results,llc_slice)/1_2_yosys.v -j 4 --out $(CI_OUT)/early-llc_slice

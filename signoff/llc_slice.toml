@@ -1,5 +1,9 @@
-include = "signoff/llc_slice.limits.toml"
+include = ["signoff/llc_slice.limits.toml", "signoff/llc_slice.partitions-$partitions.toml"]
 design = "designs/llc_slice.json"
+
+# The early check before the partitions have views takes them as their RTL's ports (-D partitions=rtl)
+[vars]
+partitions = "hardened"
 
 [files]
 synth = "build/llc_slice/final/synth.v"
@@ -39,19 +43,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
-
-# Hardened partitions, from their own runs
-[[macro]]
-name = "llc_bank"
-lef = "build/llc_bank/final/llc_bank.lef"
-gds = "build/llc_bank/final/final.gds"
-lib = { slow = "build/llc_bank/final/llc_bank_slow.lib", typical = "build/llc_bank/final/llc_bank_typical.lib", fast = "build/llc_bank/final/llc_bank_fast.lib" }
-
-[[macro]]
-name = "llc_ctrl"
-lef = "build/llc_ctrl/final/llc_ctrl.lef"
-gds = "build/llc_ctrl/final/final.gds"
-lib = { slow = "build/llc_ctrl/final/llc_ctrl_slow.lib", typical = "build/llc_ctrl/final/llc_ctrl_typical.lib", fast = "build/llc_ctrl/final/llc_ctrl_fast.lib" }
 
 # Register port crossing
 [[crossing]]
