@@ -10,12 +10,13 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/llc_slice.sdc
 
 # Partitions
-# The banks and control are hardened apart and come in as their abstracts
-# and timing views, which the partition flows leave in their results.
-BANK_VIEWS ?= $(PROJECT_DIR)/build/llc_bank/results/asap7/llc_bank/base
-CTRL_VIEWS ?= $(PROJECT_DIR)/build/llc_ctrl/results/asap7/llc_ctrl/base
+# The banks and control are hardened apart and come in as the abstracts,
+# timing views and layouts that their own runs hand off.
+BANK_VIEWS ?= $(PROJECT_DIR)/build/llc_bank/final
+CTRL_VIEWS ?= $(PROJECT_DIR)/build/llc_ctrl/final
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/llc_bank.lef $(CTRL_VIEWS)/llc_ctrl.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/llc_bank_slow.lib $(CTRL_VIEWS)/llc_ctrl_slow.lib
+export ADDITIONAL_GDS ?= $(BANK_VIEWS)/final.gds $(CTRL_VIEWS)/final.gds
 
 # Libraries
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -61,3 +62,25 @@ export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export PLACE_DENSITY = 0.45
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/power_grid.tcl
+
+# Clock tree
+# The tree is built on the top's registers alone. Each partition then gets
+# a branch of its own, timed so that its registers and the top's see the
+# clock together, and the constraints are read again on the built tree so
+# that port delays count from its mean arrival.
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/wire_rc.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree_start.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# Signals stay on M2 to M7, and M8 and M9 carry the supply alone.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+
+# Finishing
+# The fakeram and fakeregfile views inside the partitions come without a
+# layout.
+export GDS_ALLOW_EMPTY = fake.*

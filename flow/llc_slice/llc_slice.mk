@@ -1,23 +1,73 @@
 # Slice top, on the abstracts and timing views of the partitions
 
+include $(PROJECT_DIR)/tools/top.mk
+
 SLICE_RESULTS = $(call level_results,llc_slice)
 SLICE_REPORTS = $(PROJECT_DIR)/build/llc_slice/reports/asap7/llc_slice/base
+SLICE_FINAL = $(PROJECT_DIR)/build/llc_slice/final
+slice_make = $(call flow_make,llc_slice) PRE_FLOORPLAN_TCL=$(SLICE_TOOL_SETTINGS)
 
-.PHONY: synth-llc_slice floorplan-llc_slice place-llc_slice clean-llc_slice
+# A new handoff of a partition redoes the top from synthesis. The folders
+# are those of config.mk, where a stand-in may replace them.
+BANK_VIEWS ?= $(PROJECT_DIR)/build/llc_bank/final
+CTRL_VIEWS ?= $(PROJECT_DIR)/build/llc_ctrl/final
+SLICE_VIEWS = $(addprefix $(BANK_VIEWS)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib) \
+	$(addprefix $(CTRL_VIEWS)/,llc_ctrl.lef llc_ctrl_slow.lib llc_ctrl_fast.lib)
+
+.PHONY: synth-llc_slice floorplan-llc_slice place-llc_slice cts-llc_slice route-llc_slice gds-llc_slice clean-llc_slice
 synth-llc_slice:
-	$(call flow_make,llc_slice) synthesis
+	for view in $(SLICE_VIEWS); do \
+	  test -f $$view || { echo "missing partition view $$view"; exit 1; }; \
+	  test $$view -nt $(SLICE_RESULTS)/1_1_netlist.v && rm -f $(SLICE_RESULTS)/1_1_netlist.v; \
+	done; true
+	$(slice_make) synthesis
 
 floorplan-llc_slice: synth-llc_slice
-	$(call flow_make,llc_slice) floorplan floorplan-views
+	$(slice_make) floorplan floorplan-views
 
 # The paths that cross the die between the bands, such as the core reset
 # and the query and scan paths to control, are repaired once after
 # detailed placement, before their budgets are judged.
 place-llc_slice: floorplan-llc_slice
-	$(call flow_make,llc_slice) place place-views \
+	$(slice_make) place place-views \
 	  $(SLICE_RESULTS)/3_6_place_repair_timing.def \
 	  $(SLICE_REPORTS)/timing_3_6_place_repair_timing.rpt \
 	  $(SLICE_REPORTS)/3_6_place_repair_timing.png
 
+cts-llc_slice: place-llc_slice
+	$(slice_make) cts cts-views
+
+route-llc_slice: cts-llc_slice
+	$(slice_make) route route-views
+
+# The layout merges the partitions' own GDS. The files that sign-off reads
+# are copied to final/ only when they change.
+gds-llc_slice: route-llc_slice
+	$(slice_make) finish gds finish-views
+	mkdir -p $(SLICE_FINAL)
+	for pair in 1_2_yosys.v:synth.v 6_final.v:final.v 6_final.def:final.def 6_final.gds:final.gds; do \
+	  from=$(SLICE_RESULTS)/$${pair%%:*}; to=$(SLICE_FINAL)/$${pair##*:}; \
+	  cmp -s $$from $$to || cp -p $$from $$to || exit 1; \
+	done
+
 clean-llc_slice:
 	rm -rf $(PROJECT_DIR)/build/llc_slice
+
+# Flat timing
+# Every level from its routed netlist and extracted parasitics, in each
+# mode at both corners, with the libraries of the standard cells and of the
+# partitions' macros. It fails on a negative slack.
+FLAT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLAT_MACROS = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46
+flat_libraries = $(foreach vt,R L SL,$(wildcard $(FLAT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)) \
+	$(foreach macro,$(FLAT_MACROS),$(FLAT_PLATFORM)/lib/NLDM/$(macro).lib)
+FLAT_LEFS = $(FLAT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLAT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(FLAT_MACROS),$(FLAT_PLATFORM)/lef/$(macro).lef)
+
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(PROJECT_DIR)/build/flat_timing
+	cd $(PROJECT_DIR) && SLOW_LIBRARIES="$(call flat_libraries,SS)" FAST_LIBRARIES="$(call flat_libraries,FF)" \
+	  FLAT_LEFS="$(FLAT_LEFS)" THREADS=$(THREADS) FLAT_REPORTS=$(PROJECT_DIR)/build/flat_timing \
+	  $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS) scripts/flat_timing.tcl
