@@ -45,7 +45,8 @@ proc mean_register_arrival {} {
   return [expr {$total / $count}]
 }
 
-# Buffers named name_0, name_1, ... from the tap net to the pins; returns them.
+# Buffers name_0, name_1, ... on nets name_net_0, ... from the tap net to
+# the pins; returns the buffers.
 proc clock_chain {name master tap from pins} {
   set block [ord::get_db_block]
   lassign [$from getLocation] from_x from_y
@@ -59,7 +60,7 @@ proc clock_chain {name master tap from pins} {
   set input $tap
   for {set i 0} {$i < $count} {incr i} {
     set buffer [odb::dbInst_create $block $master ${name}_$i]
-    set net [odb::dbNet_create $block ${name}_$i]
+    set net [odb::dbNet_create $block ${name}_net_$i]
     $net setSigType CLOCK
     [pin_of $buffer 0] connect $input
     [pin_of $buffer 1] connect $net
