@@ -41,7 +41,7 @@ route-$(1): cts-$(1)
 	$$(call flow_make,$(1)) route route-views
 
 gds-$(1): route-$(1)
-	$$(call flow_make,$(1)) finish gds finish-views
+	$$(call flow_make,$(1)) final-report final-gds finish-views
 
 handoff-$(1): gds-$(1)
 	$$(call flow_make,$(1)) handoff-files

@@ -78,8 +78,20 @@ $(REPORTS_DIR)/power_grid_%.rpt: $(RESULTS_DIR)/%.odb $(COMMON_DIR)/report_power
 $(REPORTS_DIR)/%.png: $(RESULTS_DIR)/%.def $(COMMON_DIR)/picture.tcl
 	LAYOUT_IN=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init $(COMMON_DIR)/picture.tcl > $(LOG_DIR)/$*_picture.log 2>&1
 
-# The final report writes these beside its log.
+# Finishing
+# The flow's finish and gds targets hang on a phony check of KLayout and
+# merge the GDS again on every call. These stand in for them: the final
+# report as the flow makes it, and the merge once for each final DEF.
 $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef: $(LOG_DIR)/6_report.log
+
+GDS_DONE = $(OBJECTS_DIR)/6_final_gds.done
+$(GDS_DONE): $(RESULTS_DIR)/6_final.def $(OBJECTS_DIR)/klayout.lyt
+	$(UNSET_AND_MAKE) do-gds
+	touch $@
+
+.PHONY: final-report final-gds
+final-report: $(LOG_DIR)/6_report.log $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc
+final-gds: $(GDS_DONE)
 
 .PHONY: floorplan-views place-views cts-views route-views finish-views
 floorplan-views: $(FLOORPLAN_DEFS)
@@ -123,8 +135,8 @@ $(HANDOFF_DIR)/scan_chains.tsv: $(RESULTS_DIR)/scan_chains.tsv $(HANDOFF_DIR)/st
 	cp $< $@
 $(HANDOFF_DIR)/final.def: $(RESULTS_DIR)/$(HANDOFF_STAGE).def $(HANDOFF_DIR)/stage
 	cp $< $@
-$(HANDOFF_DIR)/final.gds: $(RESULTS_DIR)/$(HANDOFF_STAGE).gds $(HANDOFF_DIR)/stage
-	cp $< $@
+$(HANDOFF_DIR)/final.gds: $(if $(filter 6_final,$(HANDOFF_STAGE)),$(GDS_DONE),$(RESULTS_DIR)/$(HANDOFF_STAGE).gds) $(HANDOFF_DIR)/stage
+	cp $(RESULTS_DIR)/$(HANDOFF_STAGE).gds $@
 $(HANDOFF_DIR)/final.v: $(RESULTS_DIR)/$(HANDOFF_STAGE).v $(HANDOFF_DIR)/stage
 	cp $< $@
 
