@@ -7,6 +7,28 @@
 # the other.
 source [file join [file dirname [info script]] .. common scan_chains.tcl]
 
+# The clock gate in front of a flop, or none
+proc clock_gate {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Flops in order along y, those behind one clock gate kept together
+# Between two write buffer entries the flops hang on gated branches that
+# part near the root, so every such link in a chain needed hold buffers:
+# 2,260 of them when the chains ran by place alone.
+proc along_gates {flops args} {
+  set groups {}
+  foreach flop [lsort -integer {*}$args -index 2 $flops] {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 set domains {clk {74 87} cfg_clk {88 89}}
 set members {clk {} cfg_clk {}}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -18,7 +40,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     error "[$inst getName] is clocked from '$clock'"
   }
   lassign [$inst getLocation] x y
-  dict lappend members $clock [list $inst $x $y]
+  dict lappend members $clock [list $inst $x $y [clock_gate $inst]]
 }
 
 set indexes {}
@@ -31,8 +53,8 @@ dict for {clock range} $domains {
     set strip [lindex $strips $i]
     set half [expr {[llength $strip] / 2}]
     set chain [concat \
-      [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -integer -index 2 [lrange $strip $half end]]]
+      [along_gates [lrange $strip 0 [expr {$half - 1}]] -decreasing] \
+      [along_gates [lrange $strip $half end]]]
     # A chain that ended on the first stage of a synchronizer would carry
     # the asynchronous input to a port, so such a flop moves one place in.
     if {[string match "*_sync.capture_q*" [[lindex $chain end 0] getName]]} {
