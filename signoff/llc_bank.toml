@@ -14,6 +14,15 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The bench is the whole slice, so the other partition's macros need their models too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/llc_bank.sdc"]
