@@ -7,19 +7,23 @@ SLICE_REPORTS = $(PROJECT_DIR)/build/llc_slice/reports/asap7/llc_slice/base
 SLICE_FINAL = $(PROJECT_DIR)/build/llc_slice/final
 slice_make = $(call flow_make,llc_slice) PRE_FLOORPLAN_TCL=$(SLICE_TOOL_SETTINGS)
 
-# A new handoff of a partition redoes the top from synthesis. The folders
-# are those of config.mk, where a stand-in may replace them.
+# Partition views
+# A handoff whose abstracts or timing views differ from those the top was
+# built on redoes the top from synthesis. The partitions copy their views
+# again with every handoff, so the contents are compared, not the dates.
+# The folders are those of config.mk, where a stand-in may replace them.
 BANK_VIEWS ?= $(PROJECT_DIR)/build/llc_bank/final
 CTRL_VIEWS ?= $(PROJECT_DIR)/build/llc_ctrl/final
 SLICE_VIEWS = $(addprefix $(BANK_VIEWS)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib) \
 	$(addprefix $(CTRL_VIEWS)/,llc_ctrl.lef llc_ctrl_slow.lib llc_ctrl_fast.lib)
+SLICE_VIEWS_SUM = $(SLICE_RESULTS)/partition_views.md5
 
 .PHONY: synth-llc_slice floorplan-llc_slice place-llc_slice cts-llc_slice route-llc_slice gds-llc_slice clean-llc_slice
 synth-llc_slice:
-	for view in $(SLICE_VIEWS); do \
-	  test -f $$view || { echo "missing partition view $$view"; exit 1; }; \
-	  test $$view -nt $(SLICE_RESULTS)/1_1_netlist.v && rm -f $(SLICE_RESULTS)/1_1_netlist.v; \
-	done; true
+	mkdir -p $(SLICE_RESULTS)
+	md5sum $(SLICE_VIEWS) > $(SLICE_VIEWS_SUM).new
+	cmp -s $(SLICE_VIEWS_SUM).new $(SLICE_VIEWS_SUM) || rm -f $(SLICE_RESULTS)/1_1_netlist.v
+	mv $(SLICE_VIEWS_SUM).new $(SLICE_VIEWS_SUM)
 	$(slice_make) synthesis
 
 floorplan-llc_slice: synth-llc_slice
@@ -43,7 +47,7 @@ route-llc_slice: cts-llc_slice
 # The layout merges the partitions' own GDS. The files that sign-off reads
 # are copied to final/ only when they change.
 gds-llc_slice: route-llc_slice
-	$(slice_make) finish gds finish-views
+	$(slice_make) final-report final-gds finish-views
 	mkdir -p $(SLICE_FINAL)
 	for pair in 1_2_yosys.v:synth.v 6_final.v:final.v 6_final.def:final.def 6_final.gds:final.gds; do \
 	  from=$(SLICE_RESULTS)/$${pair%%:*}; to=$(SLICE_FINAL)/$${pair##*:}; \
