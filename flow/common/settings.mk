@@ -35,8 +35,12 @@ export POST_SYNTH_TCL = $(COMMON_DIR)/flow_modes.tcl
 export PRE_FLOORPLAN_TCL = $(COMMON_DIR)/check_constraints.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PRE_TAPCELL_TCL = $(COMMON_DIR)/check_macros.tcl
-export POST_PDN_TCL = $(COMMON_DIR)/check_power.tcl
 export MAX_ROUTING_LAYER = M6
+
+# Power grid
+# The top's via stacks land on the M6 straps, the partitions' only supply pins.
+export SUPPLY_PIN_LAYER = M6
+export POST_PDN_TCL = $(COMMON_DIR)/power_grid_done.tcl
 
 # Placement
 # The level's own SCAN_TCL stitches the chains, and the checks then run

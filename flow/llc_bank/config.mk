@@ -13,14 +13,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export MACRO_POWER = fakeram_256x128 2.5e-3 fakeram7_64x256 2.0e-3
 
 # Floorplan
-# 54% of the die: (27,694 um2 synthesized + 3,691 flops x 0.073 um2 for the
-# scan flops) / 0.54 = 51,783 um2, over a height of 403.38 um: 382.8 um of
-# data and tag macros, 1.9 um of gaps between them and an 18 um south band
-# for the command entry. The
-# rows stop one row short of the north and south edges, where the rail at
-# the edge would get no vias to the straps.
-export DIE_AREA = 0 0 128.358 403.38
-export CORE_AREA = 0 0.27 128.358 403.11
+# 54% of the core, sized from the placed design: 3,102 um2 of standard
+# cells without taps, with repair buffers and scan flops, and 25,584 um2 of
+# macros, over 0.54, is 53,122 um2. The 402.84 um of rows make that 131.87
+# um wide, or 2,442 sites. The height of 403.38 um holds 382.8 um of data
+# and tag macros, 1.9 um of gaps between them and an 18 um south band for
+# the command entry. The rows stop one row short of the north and south
+# edges, where the rail at the edge would get no vias to the straps.
+export DIE_AREA = 0 0 131.868 403.38
+export CORE_AREA = 0 0.27 131.868 403.11
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 # Rows keep 1.5 um from the macros' pin edges, room for the router to drop

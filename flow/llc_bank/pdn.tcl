@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rows and straps
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Three pairs of M5 straps cross each data macro at this pitch.

@@ -13,12 +13,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFO
 export MACRO_POWER = fakeregfile_64x64 0.8e-3 fakeregfile_32x46 0.8e-3
 
 # Floorplan
-# 52% of the die: (2,428 um2 synthesized + 3,048 flops x 0.073 um2 for the
-# scan flops) / 0.52 = 5,096 um2, over the 42.12 um height that the top's
-# floorplan gives control. The rows stop one row short of the north and south edges,
+# 52% of the core, sized from the placed design: 2,199 um2 of standard
+# cells without taps, with repair buffers and scan flops, and 643 um2 of
+# regfiles, over 0.52, is 5,465 um2. The 41.58 um of rows under the 42.12 um
+# height that the top's floorplan gives control make that 131.44 um wide,
+# or 2,434 sites. The rows stop one row short of the north and south edges,
 # where the rail at the edge would get no vias to the straps.
-export DIE_AREA = 0 0 120.96 42.12
-export CORE_AREA = 0 0.27 120.96 41.85
+export DIE_AREA = 0 0 131.436 42.12
+export CORE_AREA = 0 0.27 131.436 41.85
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/pins.tcl
 # Rows keep 1.5 um from the macros' pin edges, room for the router to drop
