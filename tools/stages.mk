@@ -129,7 +129,9 @@ $(HANDOFF_DIR)/stage: FORCE
 	mkdir -p $(HANDOFF_DIR)
 	echo $(HANDOFF_STAGE) | cmp -s - $@ || echo $(HANDOFF_STAGE) > $@
 
-$(HANDOFF_DIR)/synth.v: $(RESULTS_DIR)/1_2_yosys.v $(HANDOFF_DIR)/stage
+# The synthesized netlist is taken from its first copy, because make is
+# told that 1_2_yosys.v is old and would never copy it again.
+$(HANDOFF_DIR)/synth.v: $(NETLIST) $(HANDOFF_DIR)/stage
 	cp $< $@
 $(HANDOFF_DIR)/scan_chains.tsv: $(RESULTS_DIR)/scan_chains.tsv $(HANDOFF_DIR)/stage
 	cp $< $@
