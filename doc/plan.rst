@@ -25,14 +25,26 @@ control partition  ``llc_ctrl``   ``u_ctrl``                   20,000        1 `
                                                                              4 ``fakeregfile_32x46``
 ================== ============== ============================ ============= ===========================
 
-The three levels hold about 119,000 cells and 77 macros. The first synthesis will add its cell
-counts to this table beside the estimates.
+The three levels were planned at about 119,000 cells and 77 macros. The first synthesis at the
+slow corner, and the first placement with scan flops, repair buffers and the clock tree's place
+left for later, gave these counts:
 
-The number of ways is the parameter that moves size most. This plan uses 16 (``WAYS`` in
-``llc_pkg``), and 12 to 16 are accepted after trial synthesis, with capacity following. The
-choice made after the first synthesis and placement will be recorded here with its reason.
+================== ============= ======================= ===========================
+Level              Planned       First synthesis          Placed, without taps
+================== ============= ======================= ===========================
+``llc_bank``       22,000 each   18,997 (3,691 flops)     21,876
+``llc_ctrl``       20,000        12,799 (3,048 flops)     14,223
+``llc_slice`` own  11,000        9,343 (4,472 flops)      15,290 (on stand-in views)
+all levels         119,000       98,130                   116,917
+================== ============= ======================= ===========================
 
-The commit at which the RTL is frozen will also be recorded here.
+The number of ways is the parameter that moves size most, and 12 to 16 are accepted after trial
+synthesis. We keep 16 (``WAYS`` in ``llc_pkg``): the synthesized slice is 18% under the plan and
+the placed slice 2% under it, so any smaller value would move it further from the planned size,
+and 16 ways give the full 256 KB. Control is the level furthest under its estimate, because its
+queues and tracker came out narrower than planned; it is neither padded nor cut.
+
+The RTL is not frozen yet. The commit at which it is frozen will be recorded here.
 
 Units
 -----
