@@ -14,3 +14,6 @@ include tools/eqcheck.mk
 include scripts/checks.mk
 include model/model.mk
 include .ci/ci.mk
+
+# Whole sign-off
+include signoff/signoff.mk
