@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the slow corner (setup) and
+the fast corner (hold), in ps; area is the placed standard-cell area without taps and fill.
+Each row names its record.
+
+=========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
+Run                         Level     Stage reached WNS        TNS     Hold   Overflow              DRC     Area (um2)      Record
+=========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
+first placement             llc_bank  detail place  +33.5      0       n/a    n/a                   n/a     3,102 (synth)   placement-partitions.rst
+first placement             llc_ctrl  detail place  -36.9      n/a     n/a    n/a                   n/a     2,418 (synth)   placement-partitions.rst
+scan port buffers           llc_ctrl  detail place  +2.4       0       n/a    n/a                   n/a     2,418 (synth)   placement-partitions.rst
+stand-in partitions         llc_slice place repair  +79.8      0       n/a    n/a                   n/a     1,786 (synth)   placement-top-standins.rst
+first route                 llc_bank  GDS           +7.6       0       +9.2   5 to 9 edges          0       n/a             partitions-routed.rst
+first route                 llc_ctrl  GDS           +43.9      0       +9.3   0 to 1 edge           0       n/a             partitions-routed.rst
+resized cores               llc_bank  GDS           +19.0      0       +5.5   3 edges               0       3,102           partitions-routed.rst
+resized cores               llc_ctrl  GDS           +48.4      0       +11.3  0                     0       2,199           partitions-routed.rst
+regfile straps              llc_ctrl  GDS           +45        0       +12    0                     0       2,261           control-ir.rst
+=========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
+
+Slack after the first placement rows is the flow's own, with ideal clocks; from the first route
+on it is the sign-off command's, with extracted parasitics and 5% derates.
