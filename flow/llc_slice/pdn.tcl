@@ -32,7 +32,9 @@ add_pdn_stripe -grid core -layer $::bump_layer -width $::bump_strap -pitch $::bu
   -spacing [expr {$vss_x - $vdd_x - $::bump_strap}] -offset $vdd_x
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to M7 keep their V6 cuts 46 nm apart, which the
+# kit's deck asks for (V6.S.1-2-3), and not the 34 nm of the default array.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Denser cut arrays than these break the via spacing rules of the kit.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -17,14 +17,19 @@ proc clock_gate {inst} {
   return ""
 }
 
-# Flops in order along y, those behind one clock gate kept together
+# Flops in order along y, those of one band behind one clock gate kept
+# together
 # Between two write buffer entries the flops hang on gated branches that
 # part near the root, so every such link in a chain needed hold buffers:
-# 2,260 of them when the chains ran by place alone.
+# 2,260 of them when the chains ran by place alone. The bands stay apart,
+# so that a chain crosses the banks once each way, and so does the scan_en
+# tree that follows the chain order.
 proc along_gates {flops args} {
+  set middle [expr {[[[ord::get_db_block] getDieArea] yMax] / 2}]
   set groups {}
   foreach flop [lsort -integer {*}$args -index 2 $flops] {
-    dict lappend groups [lindex $flop 3] $flop
+    lassign $flop - - y gate
+    dict lappend groups [list [expr {$y > $middle}] $gate] $flop
   }
   return [concat {*}[dict values $groups]]
 }
@@ -66,3 +71,29 @@ dict for {clock range} $domains {
 }
 
 stitch_chains $indexes $chains
+
+# scan_en buffers between the bands
+# A run of the scan_en tree whose flops lie in both bands gets its buffer
+# over a bank, and the legalizer then drops it into the nearest plain
+# channel against a bank's edge, where its pins have no way out: 220
+# overflows of the global route on three such nets. Those buffers move to
+# the channel between u_bank1 and u_bank2, which carries the paths between
+# the bands.
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "llc_bank"} {
+    set box [$inst getBBox]
+    lappend banks [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set banks [lsort -integer -index 0 $banks]
+set channel_x [expr {([lindex $banks 1 1] + [lindex $banks 2 0]) / 2}]
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  lassign [$inst getLocation] x y
+  if {[string match scan_enable_* [$inst getName]] && $y > [lindex $banks 0 2] && $y < [lindex $banks 0 3]} {
+    $inst setLocation $channel_x $y
+    incr moved
+  }
+}
+puts "Scan enable buffers: $moved moved into the channel between u_bank1 and u_bank2"
