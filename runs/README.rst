@@ -17,6 +17,7 @@ first route                 llc_ctrl  GDS           +43.9      0       +9.3   0 
 resized cores               llc_bank  GDS           +19.0      0       +5.5   3 edges               0       3,102           partitions-routed.rst
 resized cores               llc_ctrl  GDS           +48.4      0       +11.3  0                     0       2,199           partitions-routed.rst
 regfile straps              llc_ctrl  GDS           +45        0       +12    0                     0       2,261           control-ir.rst
+whole sign-off              llc_bank  GDS           +19.0      0       +5.5   3 edges               0       3,212           whole-signoff-partitions.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route
