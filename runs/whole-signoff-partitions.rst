@@ -1,9 +1,8 @@
 Whole sign-off of the partitions
 ================================
 
-Each partition had one whole ``signoff run`` on its resized layout, one after the other. The bank
-ran on the layout of commit 5088242's parent and control on the layout before its regfile straps
-(control's drop fix and the bench's reset edge came out of these runs).
+Each partition had one whole ``signoff run`` on its resized layout, control first, both at
+commit aea3f84. Control's drop fix and the bench's reset edge came out of these runs.
 
 .. code-block:: text
 
