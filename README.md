@@ -10,8 +10,8 @@ exactly two cycles.
 
 ![Routed slice, signal metals M3, M4 and M7](doc/figures/slice_layout.png)
 
-The picture is the routed top with the partitions' layouts merged (run of FIGURE_COMMIT, made
-by `scripts/layout_picture.py`). The four banks stand in a row with their data macros in four
+The picture is the routed top with the partitions' layouts merged (the top's routed GDS at commit 7e6b1ca,
+drawn by `scripts/layout_picture.py`). The four banks stand in a row with their data macros in four
 columns, control sits at the south centre, and the query, register and BIST paths climb the
 channel between the second and third bank to the north band.
 
@@ -35,9 +35,10 @@ channel between the second and third bank to the north band.
 | Router violations, LVS | none | 0 in both partitions; LVS passes in both | sign-off `routing`, `lvs` |
 
 
-Figures come from commit FIGURE_COMMIT. The bench figures are from `signoff run --only
-design,bench` of the top, the layout figures from each level's own sign-off run, and the run
-records in `runs/` say which run gave which number.
+The partition figures come from their whole sign-off runs at commit aea3f84 and control's drop
+fix at 5088242, the top's timing from a `slack,clocks,electrical` run at 0db3b30 (before the
+partitions were resized), and the bench figures from the landing checks at 98b087d. The records
+in `runs/` say which run gave which number.
 
 ## State
 
@@ -48,9 +49,9 @@ Closed:
 * the specification (`doc/interface.rst`), the plan (`doc/plan.rst`) with the port budgets, and
   the design review with both reviews' cases (`doc/design_review.rst`);
 * the two protocol models, which pass (`make model`, `doc/model.rst`);
-* the full RTL of every level, and the slice testbench with its reference model, whose 11 runs
+* the full RTL of every level, and the slice testbench with its reference model, whose nine runs
   pass on the RTL and in gate-level runs;
-* mutants at the top (above both bars) and coverage of every level;
+* mutants at the top (above both bars), and coverage of both partitions in their whole runs;
 * both partitions routed to GDS with their views, clean in routing, LVS, slack, clocks and
   electrical checks at every corner and mode;
 * the top routed on the partitions' views with its GDS merged, clean in slack, clocks and
