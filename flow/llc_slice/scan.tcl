@@ -22,8 +22,7 @@ proc clock_gate {inst} {
 # Between two write buffer entries the flops hang on gated branches that
 # part near the root, so every such link in a chain needed hold buffers:
 # 2,260 of them when the chains ran by place alone. The bands stay apart,
-# so that a chain crosses the banks once each way, and so does the scan_en
-# tree that follows the chain order.
+# so that a chain crosses the banks once each way.
 proc along_gates {flops args} {
   set middle [expr {[[[ord::get_db_block] getDieArea] yMax] / 2}]
   set groups {}
@@ -72,28 +71,66 @@ dict for {clock range} $domains {
 
 stitch_chains $indexes $chains
 
-# scan_en buffers between the bands
-# A run of the scan_en tree whose flops lie in both bands gets its buffer
-# over a bank, and the legalizer then drops it into the nearest plain
-# channel against a bank's edge, where its pins have no way out: 220
-# overflows of the global route on three such nets. Those buffers move to
-# the channel between u_bank1 and u_bank2, which carries the paths between
-# the bands.
+# scan_en tree by band
+# stitch_chains builds the tree in runs of the chain order, and every chain
+# crosses the banks, so runs with flops in both bands got buffers over a
+# bank. Each band gets a tree of its own instead: buffers for runs of 24
+# flops of the band, then of 8 buffers, up to a root. The north root hangs
+# on the port buffer, and the south root on a chain of repeaters, one every
+# 80 um, down the channel between u_bank1 and u_bank2. Timing repair leaves
+# this tree alone, since scan_en is held by case analysis.
+set block [ord::get_db_block]
+set inner [$block findNet scan_en_port]
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set bands {north {} south {}}
+foreach chain $chains {
+  foreach flop $chain {
+    set pin [[lindex $flop 0] findITerm SE]
+    $pin disconnect
+    $pin connect $inner
+    dict lappend bands [expr {[lindex $flop 2] > $middle ? "north" : "south"}] $pin
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+set roots {}
+dict for {band pins} $bands {
+  set size 24
+  set level 0
+  while {[llength $pins] > 1} {
+    set pins [buffer_runs $pins $size scan_enable_${band}_$level]
+    set size 8
+    incr level
+  }
+  dict set roots $band [lindex $pins 0]
+}
+
 set banks {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "llc_bank"} {
     set box [$inst getBBox]
     lappend banks [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
 set banks [lsort -integer -index 0 $banks]
-set channel_x [expr {([lindex $banks 1 1] + [lindex $banks 2 0]) / 2}]
-set moved 0
-foreach inst [[ord::get_db_block] getInsts] {
-  lassign [$inst getLocation] x y
-  if {[string match scan_enable_* [$inst getName]] && $y > [lindex $banks 0 2] && $y < [lindex $banks 0 3]} {
-    $inst setLocation $channel_x $y
-    incr moved
-  }
+set channel_x [microns [expr {([lindex $banks 1 1] + [lindex $banks 2 0]) / 2}]]
+set load [dict get $roots south]
+lassign [[$load getInst] getLocation] - y
+set top [lindex $banks 0 3]
+set repeaters 0
+while {$y < $top} {
+  set y [expr {min($y + [ord::microns_to_dbu 80.0], $top + [ord::microns_to_dbu 1.0])}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list [sta::db_to_sta_pin $load]] \
+    -location [list $channel_x [microns $y]] -buffer_name scan_enable_trunk -net_name scan_enable_trunk_net]
+  set cell [sta::sta_to_db_inst $buffer]
+  $cell setPlacementStatus PLACED
+  set load [$cell findITerm A]
+  incr repeaters
 }
-puts "Scan enable buffers: $moved moved into the channel between u_bank1 and u_bank2"
+puts "Scan enable tree: [llength [dict get $bands north]] flops in the north band, [llength [dict get $bands south]] in the south band on $repeaters repeaters"
