@@ -357,6 +357,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Timing repair
-repair_timing_helper
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
