@@ -31,9 +31,11 @@ The failures and what followed:
   clock edge. The bench held both resets low from time 0, so the reset synchronizers cleared
   only on that edge while the netlist's flops started at random. The bench now drops the resets
   just after time 0; a ``--only gatesim`` run of control then passed 18 of 18.
-* ``gatesim``, bank: the ``mbist_fault`` run failed in both netlists, because the netlist
-  escapes or flattens the macro instance names and the planted fault matched none. The macro
-  models now compare names on letters and digits alone.
+* ``gatesim``, bank: the ``mbist_fault`` run failed in both netlists, because the gate-level
+  run flattens the bank netlist and prefixes its instance names (``u_data`` becomes
+  ``u_u_data``), so the planted fault matched no macro. The macro models now match the pattern
+  name by name, each name ending a name of the path at an underscore, and a ``--only gatesim``
+  run of the bank then passed 18 of 18.
 * ``ir``, control: a history regfile narrower than two strap pitches drew all its current
   through one strap (control-ir.rst).
 * ``mutants``: 25 of 30 caught in each partition's own draw, against 26. They stand in

@@ -50,7 +50,7 @@ Closed:
   the design review with both reviews' cases (`doc/design_review.rst`);
 * the two protocol models, which pass (`make model`, `doc/model.rst`);
 * the full RTL of every level, and the slice testbench with its reference model, whose nine runs
-  pass on the RTL and in gate-level runs;
+  pass on the RTL and, in both partitions' gate-level runs, on their netlists;
 * mutants at the top (above both bars), and coverage of both partitions in their whole runs;
 * both partitions routed to GDS with their views, clean in routing, LVS, slack, clocks and
   electrical checks at every corner and mode;
