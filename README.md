@@ -66,6 +66,13 @@ Open, each with its figure in `signoff/pending`:
   netlists and the static drop of each BIST session, which were not finished in this round;
 * the RTL is not frozen yet.
 
+Weaknesses that are known and not mended: the bank's fast-corner hold margin is only 5.5 ps;
+the bank's grid step warns of 436 missing M4 to M5 vias at macro stripe edges (grid and drop
+checks pass); the scan shift simulation has run only on netlists before the clock tree;
+equivalence holds `scan_en` at 0, and at the top runs without the clock-control rule, so the
+`clk` and `cfg_clk` crossings are not proved there; one core reset synchronizer serves the whole
+die; and the top's timing figure above predates the partitions' resizing.
+
 
 ## Layout of the repository
 
