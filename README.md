@@ -51,7 +51,8 @@ Closed:
 * the two protocol models, which pass (`make model`, `doc/model.rst`);
 * the full RTL of every level, and the slice testbench with its reference model, whose nine runs
   pass on the RTL and, in both partitions' gate-level runs, on their netlists;
-* mutants at the top (above both bars), and coverage of both partitions in their whole runs;
+* mutants at the top and in the bank (above both bars), and coverage of both partitions in
+  their whole runs;
 * both partitions routed to GDS with their views, clean in routing, LVS, slack, clocks and
   electrical checks at every corner and mode;
 * the top routed on the partitions' views with its GDS merged, clean in slack, clocks and
@@ -60,7 +61,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-* mutants of the bank and control partitions draws: 25 of 30 caught in each, against 26;
+* mutants of the control partition's own draw: 25 of 30 caught, against 26;
 * the figures record (`runs/signoff.csv`), which waits for a passing whole run;
 * the whole sign-off of the top, flat timing across the levels, the scan shift on routed
   netlists and the static drop of each BIST session, which were not finished in this round;
