@@ -24,12 +24,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
 # One M9 strap of each rail under each column of its bumps, centred on them.
-# The offset places a strap's centre line, not its edge: taken as the edge,
-# it left the bumps' feed points on the straps' edges, 0.8 um off centre.
+# The offset places a strap's centre line, not its edge, and the first strap
+# of a pair is ground unless told otherwise, which put VSS under the VDD
+# bumps.
 lassign [dict get $::bump_origin VDD] vdd_x
 lassign [dict get $::bump_origin VSS] vss_x
 add_pdn_stripe -grid core -layer $::bump_layer -width $::bump_strap -pitch $::bump_pitch \
-  -spacing [expr {$vss_x - $vdd_x - $::bump_strap}] -offset $vdd_x
+  -spacing [expr {$vss_x - $vdd_x - $::bump_strap}] -offset $vdd_x -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks from the rails to M7 keep their V6 cuts 46 nm apart, which the
