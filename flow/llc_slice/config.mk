@@ -81,13 +81,6 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 
 # Finishing
-# The top fills its rows with plain filler cells. Decap cells as fill broke
-# rules of the kit's deck where they abut each other or a filler (a gate cut
-# without a gate, and V1 enclosure and M2 area): 151 markers in the first
-# 45 windows of the top's sign-off DRC. The platform adds the flavors' own
-# list after this file, so it is forced here.
-override export FILL_CELLS = $(foreach flavor,R L SL,FILLERxp5_ASAP7_75t_$(flavor) FILLER_ASAP7_75t_$(flavor))
-
 # The fakeram and fakeregfile views inside the partitions come without a
 # layout.
 export GDS_ALLOW_EMPTY = fake.*
