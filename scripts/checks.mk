@@ -6,6 +6,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 
 .PHONY: check-floorplan check-scan-shift check-xcheck check-targets check-faults
 .PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-scan-shift-,$(CHECK_LEVELS))
+.PHONY: check-scan-shift-routed $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
 
 # Floorplan and scan targets of the placed partitions. The top has its own
 # target, for when it is placed on the partitions' real abstracts.
@@ -19,6 +20,13 @@ check-scan-shift: $(addprefix check-scan-shift-,$(PARTITIONS))
 
 $(addprefix check-scan-shift-,$(CHECK_LEVELS)): check-scan-shift-%:
 	python3 scripts/scan_shift.py $*
+
+# Scan shift through every chain of the routed netlists that the levels
+# hand off, the top with its partitions at the ends of their chains
+check-scan-shift-routed: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
+
+$(addprefix check-scan-shift-routed-,$(CHECK_LEVELS)): check-scan-shift-routed-%:
+	python3 scripts/scan_shift.py $* --routed
 
 # No unknown control output of the slice RTL after reset
 check-xcheck:

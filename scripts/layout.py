@@ -20,6 +20,10 @@ def results_dir(level):
     return PROJECT / "build" / level / "results" / "asap7" / level / "base"
 
 
+def final_dir(level):
+    return PROJECT / "build" / level / "final"
+
+
 def placed_def(level):
     for name in ("3_place.def", "3_3_place_gp.def"):
         path = results_dir(level) / name

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a level's placed netlist"""
+"""Scan shift simulation through every chain of a level's placed or routed netlist"""
 
 import argparse
 import os
@@ -8,7 +8,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from layout import PROJECT, CheckError, read_chains, results_dir
+from layout import PROJECT, CheckError, final_dir, read_chains, results_dir
 
 TOOLS = ["make", "--no-print-directory", "-s", "-f", str(PROJECT / "tools" / "checks.mk")]
 FLAVORS = ("R", "L", "SL")
@@ -29,6 +29,21 @@ def placed_netlist(level, work):
     if run(TOOLS + ["netlist", f"LAYOUT_IN={database}", f"NETLIST_OUT={netlist}"], work / f"{level}_netlist.log"):
         raise CheckError(f"no netlist from {database}, see {work / f'{level}_netlist.log'}")
     return netlist
+
+
+def routed_netlist(level):
+    netlist = final_dir(level) / "final.v"
+    if not netlist.exists():
+        raise CheckError(f"no routed netlist {netlist}")
+    return netlist
+
+
+def chain_file(level, routed):
+    """The chain file handed off with the layout, else the flow's own"""
+    handed = final_dir(level) / "scan_chains.tsv"
+    if routed and handed.exists():
+        return handed
+    return results_dir(level) / "scan_chains.tsv"
 
 
 def cell_models(work):
@@ -58,26 +73,32 @@ def cell_models(work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["llc_bank", "llc_ctrl", "llc_slice"])
-    parser.add_argument("--netlist", help="netlist to shift through (written from the placed database by default)")
+    parser.add_argument("--routed", action="store_true",
+                        help="shift through the routed netlists that the levels hand off (final/final.v)")
+    parser.add_argument("--netlist", help="netlist of the level to shift through, in place of the default")
     parser.add_argument("--chains", help="chain file (the flow's scan_chains.tsv)")
     arguments = parser.parse_args()
     level = arguments.level
-    work = PROJECT / "build" / "checks" / level
+    routed = arguments.routed
+    work = PROJECT / "build" / "checks" / (f"{level}_routed" if routed else level)
     work.mkdir(parents=True, exist_ok=True)
 
+    def netlist_of(name):
+        return routed_netlist(name) if routed else placed_netlist(name, work)
+
     try:
-        chains = read_chains(arguments.chains or results_dir(level) / "scan_chains.tsv")
-        netlists = [Path(arguments.netlist).resolve() if arguments.netlist else placed_netlist(level, work)]
+        chains = read_chains(arguments.chains or chain_file(level, routed))
+        netlists = [Path(arguments.netlist).resolve() if arguments.netlist else netlist_of(level)]
 
         # The top's ports 0 to 73 reach the partitions' chains, bank b at 16b.
         first = 0
         for partition, count in PARTITIONS.get(level, []):
-            inner = read_chains(results_dir(partition) / "scan_chains.tsv")
+            inner = read_chains(chain_file(partition, routed))
             for copy in range(count):
                 for index, flops in inner.items():
                     chains[first + copy * len(inner) + index] = flops
             first += count * len(inner)
-            netlists.append(placed_netlist(partition, work))
+            netlists.append(netlist_of(partition))
 
         if sorted(chains) != list(range(len(chains))):
             raise CheckError(f"chains {sorted(chains)} are not numbered from 0")
@@ -95,7 +116,7 @@ def main():
     files = work / "scan_shift.f"
     files.write_text("\n".join(str(path) for path in
                                [cells, *macro_models, *netlists, PROJECT / "tests" / "scan" / "scan_shift_tb.sv"]) + "\n")
-    print(f"{level}: {len(chains)} chains from the chain file, {', '.join(path.name for path in netlists)}, "
+    print(f"{level}: {len(chains)} chains from the chain files, {', '.join(str(path) for path in netlists)}, "
           f"{cell_count} cell models in {len(FLAVORS)} flavors")
 
     defines = [f"SCAN_LEVEL={level}"] + (["SCAN_CFG_CLOCK"] if level == "llc_slice" else [])

@@ -8,7 +8,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(PROJECT / "scripts"))
-from layout import CheckError, placed_def, results_dir  # noqa: E402
+from layout import CheckError, final_dir, placed_def, results_dir  # noqa: E402
 
 WORK = PROJECT / "build" / "checks" / "faults"
 LEVEL = "llc_bank"
@@ -117,12 +117,25 @@ def main():
                     write("cut_scan_net.v", cut_scan_net(netlist.read_text(), chains))],
                    r"scan shift: chain 5 of \d+ flops"))
 
+    # The routed netlist of the same level, with the chain file handed off with it
+    status, routed_output = run(["python3", "scripts/scan_shift.py", LEVEL, "--routed"])
+    routed = final_dir(LEVEL) / "final.v"
+    routed_chains = final_dir(LEVEL) / "scan_chains.tsv"
+    if status != 0 or not routed.exists() or not routed_chains.exists():
+        print(f"scan shift of the routed {LEVEL} netlist did not pass:\n{routed_output}")
+        return 1
+    checks.append(("scan shift routed: a scan net cut",
+                   ["python3", "scripts/scan_shift.py", LEVEL, "--routed", "--netlist",
+                    write("cut_scan_net_routed.v", cut_scan_net(routed.read_text(), routed_chains.read_text()))],
+                   r"scan shift: chain 5 of \d+ flops"))
+
     # The real inputs, so that no message comes from a fault of their own
     real = {
         "floorplan": run(floorplan[:-1])[1],
         "targets": run(["python3", "scripts/check_targets.py", LEVEL])[1],
         "xcheck": run(["scripts/xcheck.sh"])[1],
         "scan shift": output,
+        "scan shift routed": routed_output,
     }
 
     passed = failed = 0
