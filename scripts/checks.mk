@@ -7,6 +7,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 .PHONY: check-floorplan check-scan-shift check-xcheck check-targets check-faults
 .PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-scan-shift-,$(CHECK_LEVELS))
 .PHONY: check-scan-shift-routed $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
+.PHONY: check-port-skew $(addprefix check-port-skew-,$(CHECK_LEVELS))
 
 # Floorplan and scan targets of the placed partitions. The top has its own
 # target, for when it is placed on the partitions' real abstracts.
@@ -27,6 +28,12 @@ check-scan-shift-routed: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
 
 $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS)): check-scan-shift-routed-%:
 	python3 scripts/scan_shift.py $* --routed
+
+# Clock arrival at the port registers of each routed level, slow and fast
+check-port-skew: $(addprefix check-port-skew-,$(CHECK_LEVELS))
+
+$(addprefix check-port-skew-,$(CHECK_LEVELS)): check-port-skew-%:
+	python3 scripts/port_skew.py $*
 
 # No unknown control output of the slice RTL after reset
 check-xcheck:

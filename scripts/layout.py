@@ -24,6 +24,30 @@ def final_dir(level):
     return PROJECT / "build" / level / "final"
 
 
+def kit_libraries(corner):
+    """The kit's Liberty of one corner (TT, SS or FF) in every threshold flavor"""
+    folder = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "lib" / "NLDM"
+    paths = []
+    for flavor in ("RVT", "LVT", "SLVT"):
+        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
+            found = sorted(folder.glob(f"asap7sc7p5t_{group}_{flavor}_{corner}_nldm_*.lib*"))
+            if not found:
+                raise CheckError(f"no {corner} {group} {flavor} Liberty in {folder}")
+            paths.append(found[-1])
+    return paths
+
+
+def kit_lefs(settings):
+    """Technology, standard cell and macro views, in the order a reader wants them"""
+    platform = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "lef"
+    paths = [platform / "asap7_tech_1x_201209.lef", *sorted(platform.glob("asap7sc7p5t_28_*_1x_*.lef")),
+             *[Path(p) for p in settings["ADDITIONAL_LEFS"].split()]]
+    for path in paths:
+        if not path.exists():
+            raise CheckError(f"no LEF {path}")
+    return paths
+
+
 def placed_def(level):
     for name in ("3_place.def", "3_3_place_gp.def"):
         path = results_dir(level) / name

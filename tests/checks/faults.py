@@ -12,6 +12,8 @@ from layout import CheckError, final_dir, placed_def, results_dir  # noqa: E402
 
 WORK = PROJECT / "build" / "checks" / "faults"
 LEVEL = "llc_bank"
+# The skew fault takes the smaller partition, for time.
+SMALL = "llc_ctrl"
 
 
 def run(command):
@@ -73,6 +75,23 @@ def cut_scan_net(netlist, chains):
     return netlist[:start] + re.sub(r"\.SI\([^)]*\)", ".SI()", block) + netlist[end:]
 
 
+def delayed_clock(netlist, register):
+    # A port register clocked through twelve more buffers
+    name = "\\" + register + " " if not re.fullmatch(r"\w+", register) else register + " "
+    start = netlist.index(name)
+    start = netlist.rindex("\n", 0, start) + 1
+    end = netlist.index(";", start)
+    block = netlist[start:end]
+    clock = re.search(r"\.CLK\(([^)]*)\)", block)
+    stages = 12
+    chain = "".join(f"  wire skew_fault_{i};\n" for i in range(1, stages + 1))
+    for i in range(stages):
+        source = clock.group(1) if i == 0 else f"skew_fault_{i}"
+        chain += f"  BUFx2_ASAP7_75t_R skew_fault_buffer_{i} (.A({source}), .Y(skew_fault_{i + 1}));\n"
+    block = block.replace(clock.group(0), f".CLK(skew_fault_{stages})")
+    return netlist[:start] + chain + block + netlist[end:]
+
+
 def main():
     WORK.mkdir(parents=True, exist_ok=True)
     try:
@@ -129,6 +148,18 @@ def main():
                     write("cut_scan_net_routed.v", cut_scan_net(routed.read_text(), routed_chains.read_text()))],
                    r"scan shift: chain 5 of \d+ flops"))
 
+    # Skew of the routed control partition
+    status, skew_output = run(["python3", "scripts/port_skew.py", SMALL])
+    table = PROJECT / "build" / "checks" / "port_skew" / SMALL / "slow.tsv"
+    if status != 0 or not table.exists():
+        print(f"port skew of the routed {SMALL} did not pass:\n{skew_output}")
+        return 1
+    register = table.read_text().splitlines()[1].split("\t")[0]
+    checks.append(("port skew: a port register's clock delayed",
+                   ["python3", "scripts/port_skew.py", SMALL, "--netlist",
+                    write("delayed_clock.v", delayed_clock((final_dir(SMALL) / "final.v").read_text(), register))],
+                   rf"FAIL slow clk: \d+ of \d+ port registers more than .* such as {re.escape(register)}"))
+
     # The real inputs, so that no message comes from a fault of their own
     real = {
         "floorplan": run(floorplan[:-1])[1],
@@ -136,6 +167,7 @@ def main():
         "xcheck": run(["scripts/xcheck.sh"])[1],
         "scan shift": output,
         "scan shift routed": routed_output,
+        "port skew": skew_output,
     }
 
     passed = failed = 0
