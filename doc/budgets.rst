@@ -229,3 +229,43 @@ The request and credit ports of control, at 300 ps in ``func``, take that floor.
 have 5401 ps (bank) and 7651 ps (control) outside the partition, which covers the 3000 ps of the
 top's scan ports plus the wire. ``mbist_en`` and ``scan_en`` are held by case analysis in every
 mode and have no budget.
+
+Port register skew
+------------------
+
+Every budget above counts from the mean clock arrival at the registers of its clock, so a port
+register that the tree clocks early or late spends the difference out of its share. ``make
+check-port-skew`` reads each routed netlist with its extracted parasitics and propagated clocks,
+finds every register that a port reaches directly (the first behind an input and the last before
+an output) and fails when one of them stands more than 5% of the period from the mean, which is
+55.6 ps at ``clk`` and 500 ps at ``cfg_clk``. The top is read with the partitions' timing views,
+so its figures count only its own registers. On the current layouts it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Port registers
+     - Insertion delay, slow and fast
+     - Furthest from the mean, slow and fast
+   * - ``llc_bank``
+     - 855
+     - 250.6 ps, 155.8 ps
+     - +17.5 ps, +17.8 ps
+   * - ``llc_ctrl``
+     - 1,054
+     - 146.0 ps, 85.3 ps
+     - -2.6 ps, -3.2 ps
+   * - ``llc_slice``, ``clk``
+     - 1,319
+     - 433.0 ps, 270.0 ps
+     - -14.6 ps, +13.6 ps
+   * - ``llc_slice``, ``cfg_clk``
+     - 55
+     - 64.3 ps, 36.5 ps
+     - -0.6 ps, +0.6 ps
+
+The bank's furthest register is a response register at the slow corner and the BIST address
+register at the fast one, and the top's are on ``rsp_data`` and ``qry_rsp_valid``. Each is well
+inside the 35 ps of setup uncertainty that every partition budget already sets aside, so the
+budgets stand as derived.
