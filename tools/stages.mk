@@ -123,7 +123,7 @@ eco: $(RESULTS_DIR)/7_eco.gds $(REPORTS_DIR)/timing_7_eco.rpt $(REPORTS_DIR)/7_e
 HANDOFF_DIR = $(WORK_HOME)/final
 HANDOFF_STAGE ?= 6_final
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/, synth.v final.def final.gds final.v scan_chains.tsv \
-	$(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_fast.lib)
+	$(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_typical.lib $(DESIGN_NAME)_fast.lib)
 
 $(HANDOFF_DIR)/stage: FORCE
 	mkdir -p $(HANDOFF_DIR)
@@ -153,6 +153,12 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_DIR)/$(DESIGN_NAME).lef &: $(VI
 $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib: $(VIEW_INPUTS)
 	VIEW_CORNER=fast VIEW_LIB=$@ LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
 	  $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl > $(LOG_DIR)/views_fast.log 2>&1
+
+# The typical view serves the top's power and corner checks, which read
+# every macro at TT.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_typical.lib: $(VIEW_INPUTS)
+	VIEW_CORNER=typical VIEW_LIB=$@ LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
+	  $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl > $(LOG_DIR)/views_typical.log 2>&1
 
 .PHONY: handoff-files FORCE
 handoff-files: $(HANDOFF_FILES)
