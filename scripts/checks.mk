@@ -6,8 +6,9 @@ TARGET_LEVELS ?= $(PARTITIONS)
 
 .PHONY: check-floorplan check-scan-shift check-xcheck check-targets check-faults
 .PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-scan-shift-,$(CHECK_LEVELS))
-.PHONY: check-scan-shift-routed $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
-.PHONY: check-port-skew $(addprefix check-port-skew-,$(CHECK_LEVELS))
+.PHONY: check-session-ir check-port-skew check-scan-shift-routed
+.PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
+.PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
 
 # Floorplan and scan targets of the placed partitions. The top has its own
 # target, for when it is placed on the partitions' real abstracts.
@@ -28,6 +29,15 @@ check-scan-shift-routed: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
 
 $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS)): check-scan-shift-routed-%:
 	python3 scripts/scan_shift.py $* --routed
+
+# Static drop of each routed level in every BIST session. The top takes
+# each partition's power from that partition's own run.
+check-session-ir: $(addprefix check-session-ir-,$(CHECK_LEVELS))
+
+$(addprefix check-session-ir-,$(CHECK_LEVELS)): check-session-ir-%:
+	python3 scripts/session_ir.py $*
+
+check-session-ir-llc_slice: check-session-ir-llc_bank check-session-ir-llc_ctrl
 
 # Clock arrival at the port registers of each routed level, slow and fast
 check-port-skew: $(addprefix check-port-skew-,$(CHECK_LEVELS))

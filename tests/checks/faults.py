@@ -12,7 +12,7 @@ from layout import CheckError, final_dir, placed_def, results_dir  # noqa: E402
 
 WORK = PROJECT / "build" / "checks" / "faults"
 LEVEL = "llc_bank"
-# The skew fault takes the smaller partition, for time.
+# The drop and skew faults take the smaller partition, for time.
 SMALL = "llc_ctrl"
 
 
@@ -73,6 +73,18 @@ def cut_scan_net(netlist, chains):
     end = netlist.index(";", start)
     block = netlist[start:end]
     return netlist[:start] + re.sub(r"\.SI\([^)]*\)", ".SI()", block) + netlist[end:]
+
+
+def one_supply_point(text):
+    # The VDD pin cut down to 1 um at the west end of one strap, as if the
+    # top's grid landed there alone
+    match = re.search(r"(^    - VDD \+ NET VDD .*?\+ PORT\n)(.*?)(^\s+\+ (?:FIXED|PLACED) .*? ;$)", text, re.S | re.M)
+    if not match:
+        raise SystemExit("no VDD pin in the DEF")
+    first = re.search(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))
+    x1, y1, _, y2 = (int(value) for value in first.groups())
+    shape = f"        + LAYER M6 ( {x1} {y1} ) ( {x1 + 1000} {y2} )\n"
+    return text.replace(match.group(0), match.group(1) + shape + match.group(3))
 
 
 def delayed_clock(netlist, register):
@@ -148,7 +160,17 @@ def main():
                     write("cut_scan_net_routed.v", cut_scan_net(routed.read_text(), routed_chains.read_text()))],
                    r"scan shift: chain 5 of \d+ flops"))
 
-    # Skew of the routed control partition
+    # Drop and skew of the routed control partition
+    status, drop_output = run(["python3", "scripts/session_ir.py", SMALL])
+    layout = final_dir(SMALL) / "final.def"
+    if status != 0 or not layout.exists():
+        print(f"session drop of the routed {SMALL} did not pass:\n{drop_output}")
+        return 1
+    checks.append(("session drop: one supply point",
+                   ["python3", "scripts/session_ir.py", SMALL, "--def",
+                    write("one_supply_point.def", one_supply_point(layout.read_text()))],
+                   r"sessions [\d, ]+ drop more than"))
+
     status, skew_output = run(["python3", "scripts/port_skew.py", SMALL])
     table = PROJECT / "build" / "checks" / "port_skew" / SMALL / "slow.tsv"
     if status != 0 or not table.exists():
@@ -167,6 +189,7 @@ def main():
         "xcheck": run(["scripts/xcheck.sh"])[1],
         "scan shift": output,
         "scan shift routed": routed_output,
+        "session drop": drop_output,
         "port skew": skew_output,
     }
 
