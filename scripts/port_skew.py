@@ -5,6 +5,7 @@ import argparse
 import csv
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -109,6 +110,8 @@ def main():
         unknown = set(given) - set(CORNERS)
         if unknown:
             raise CheckError(f"no corner {', '.join(sorted(unknown))}")
+        if not shutil.which("openroad"):
+            raise CheckError("no openroad on the PATH")
         limits = limits_ps(level)
         netlist = Path(arguments.netlist).resolve() if arguments.netlist else final_dir(level) / "final.v"
         if not netlist.exists():

@@ -6,6 +6,7 @@ import csv
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -194,6 +195,8 @@ def main():
             if not bumps.exists():
                 raise CheckError(f"no bump plan {bumps}")
             environment.update(IR_BUMPS=str(bumps), IR_BUMP_LAYER="M9", IR_BUMP_STRAP="1.6")
+        if not shutil.which("openroad"):
+            raise CheckError("no openroad on the PATH")
     except CheckError as error:
         print(f"{level}: cannot analyse the drop: {error}")
         return 2
