@@ -553,3 +553,13 @@ Chains   Partition and clock
 A chain may invert its data, because the scan flops of the cell library have only an inverted
 output. The scan description handed over with the layout gives the length and inversion of
 every chain.
+
+Both resets must be held low while ``scan_en`` is high. The port registers are scan flops, so
+during shift every output carries chain data and must be ignored. The two reset synchronizers
+are not in the chains, and the synchronized resets stay asserted through the shift. After
+``scan_en`` falls, ``rst_n`` must stay low for at least two rising edges of ``clk`` before the
+outputs are quiet. The first edge clears the valid, credit and ready registers at the ports and
+the response and query registers of the partitions, and the second passes those zeros on to the
+response and query fields at the ports. ``cfg_rst_n`` must stay low for at least one rising edge
+of ``cfg_clk``, which clears ``cfg_ack``. ``cfg_rdata`` keeps chain data until the first register
+access.
