@@ -53,13 +53,16 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=u_bank2.u_data.g_macro[5].u_sram +fault_bit=41",
+      "+test=mbist_fault +sram_fault=g_macro[5].u_sram",
+      "+test=mbist_fault +sram_fault=u_macro",
       "+test=replace",
       "+test=hazards",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=modes",
-      "+test=predictor"
+      "+test=predictor",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
