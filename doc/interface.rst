@@ -267,9 +267,11 @@ Bits     Field
 
 An invalidation acknowledge with bad parity is answered with INVALIDATE_REPEAT for the same
 query ID, and the snoop network answers the repeat with the inner_dirty of the original
-invalidation. Both kinds of bad parity set the sticky ``err_parity`` bit. A tracker entry older
-than 4,096 cycles sets the sticky ``err_timeout`` bit, which is for debug and changes nothing
-else.
+invalidation. Both kinds of bad parity set the sticky ``err_parity`` bit. An answer whose query
+ID has no query waiting, or one with good parity whose kind does not fit its query (an
+acknowledge for a PRESENCE query, for example), is ignored and sets ``err_protocol``. A tracker
+entry older than 4,096 cycles sets the sticky ``err_timeout`` bit, which is for debug and changes
+nothing else.
 
 Eviction
 ~~~~~~~~
@@ -304,9 +306,11 @@ each with a valid bit, an LRU rank (0 to 7), a PC hint and two 16-bit partial ta
 [15:0]) of an incoming and a victim line. Two kinds of event train it:
 
 ACCESS
-  Every READ and WRITE to a sampled set, when dispatched. For each valid entry of the set, a
-  match of the access's partial tag with the incoming tag increments the entry's counter, and a
-  match with the victim tag decrements it. The matched entry is then invalidated. Counters saturate.
+  Every READ and WRITE to a sampled set, when dispatched. A READ answered RETRY is not an
+  access, because it is dispatched as a RETRY and not as a lookup. For each valid entry of the
+  set, a match of the access's partial tag with the incoming tag increments the entry's counter,
+  and a match with the victim tag decrements it. The matched entry is then invalidated. Counters
+  saturate.
 
 EVICT
   A fill of a sampled set that evicts a valid victim, at FILL_READY. A match of the victim's
