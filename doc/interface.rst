@@ -89,6 +89,22 @@ ring_out_data  out 288   ``ring_in_data`` of two cycles earlier, east edge
 The ring pins sit near the top of the west and east edges, in the same order and at the same
 heights on both.
 
+Every output has a fixed value in a cycle without a transfer, so a testbench can check each of
+them in every cycle once reset has acted:
+
+==================================== ==========================================================
+Output                               Value between transfers
+==================================== ==========================================================
+req_credit, rsp_valid, qry_valid     low
+rsp_kind, rsp_data, rsp_src, rsp_id  zero
+qry_kind, qry_addr, qry_qid          those of the last query, zero after a core reset
+wdat_ready                           high while the write data buffer has a free beat
+cfg_ack                              low
+cfg_rdata                            that of the last acknowledge, which is zero for a write
+ring_out_data                        ``ring_in_data`` of two cycles earlier
+scan_out                             the last flop of each chain, with no meaning outside shift
+==================================== ==========================================================
+
 Addresses
 ---------
 
@@ -361,8 +377,11 @@ order is free, the testbench must accept every outcome listed.
      - Served in request order. A READ after a WRITE to the line returns the written data.
    * - READ of a line whose FILL has been dispatched and whose FILL_DATA has not
      - RETRY at I+7, with no lookup. In request order, every READ of the line between its FILL and
-       its FILL_DATA is answered RETRY. This holds also for a FILL that is itself answered RETRY,
-       until that RETRY is sent.
+       its FILL_DATA is answered RETRY.
+   * - READ behind a FILL of a present line, which is refused
+     - RETRY at I+7, with no lookup, from the dispatch of the FILL's search until its own RETRY
+       is dispatched. That RETRY follows the search by eight cycles when no other command
+       waits, and every READ dispatched after it is looked up.
    * - READ of a victim candidate
      - RETRY at I+7, with no lookup, from the search that names the candidate until the FILL_DATA
        of that fill is dispatched. A READ dispatched in or after the cycle of the candidate's
@@ -386,6 +405,8 @@ order is free, the testbench must accept every outcome listed.
      - Data dropped, ``err_protocol`` set, no response.
    * - Two FILLs to one set, in any cycles
      - Never the same way. The way chosen for one is reserved from the cycle of its choice.
+       Their first searches follow dispatch order, so in a set with invalid ways the FILL
+       dispatched first takes the lower way.
    * - Hits to one set in consecutive cycles
      - The second sees the NRU update of the first.
    * - Tag writes to one set in consecutive cycles (a WRITE hit, an eviction, a fill)
@@ -412,8 +433,8 @@ Core reset
 ~~~~~~~~~~
 
 While ``rst_n`` is low, the slice drops everything of the core clock domain: the request queue,
-the write data buffer, the tracker entries, responses and queries not yet sent, the predictor
-queue and the sticky bits. No valid, credit or ready is taken or given. After ``rst_n`` rises the
+the write data buffer, the tracker entries, responses and queries not yet sent and the
+predictor queue. No valid, credit or ready is taken or given. After ``rst_n`` rises the
 slice spends exactly 64 cycles clearing every tag row of the four banks, the 64 counter rows and
 the 32 history rows (valid 0, ranks in way order). All lines are then invalid, so a core reset
 also loses the slice's dirty data, and every counter is 0. When the sweep ends the eight
@@ -495,10 +516,12 @@ Bit  Name          Meaning
 4    err_parity    a query response had bad parity
 5    err_timeout   a tracker entry was older than 4,096 cycles
 6    err_protocol  a request without credit, a reserved op, a FILL of a present or
-                   filling line, or a FILL_DATA with no FILL_READY
+                   filling line, a FILL_DATA with no FILL_READY, or a query answer
+                   that fits no waiting query
 ==== ============= ==============================================================
 
-The three error bits are sticky. Writing ``CONTROL`` with bit 1 set clears them.
+The three error bits are sticky. Writing ``CONTROL`` with bit 1 set clears them, and so does a
+core reset.
 
 Memory test
 -----------
