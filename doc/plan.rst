@@ -435,6 +435,33 @@ bounds both the functional and the mbist modes. We assume the logic draws about 
 workload run measures it, so about 0.5 A flows in each rail, or about 5 mA per bump. Each BIST
 session's active set is also checked on its own.
 
+BIST sessions
+~~~~~~~~~~~~~
+
+``make check-session-ir`` analyses the static drop of each routed level once for each session.
+The session's macros draw the figures above, every other macro its leakage from its timing view
+(0.13 mW), and the logic the timer's vectorless power at the typical corner with the 1.111 ns
+clock. The top takes each partition's whole power in that session from the partition's own
+analysis and is fed at the bumps, while a partition is fed over its M6 pins. On the current
+layouts it gives:
+
+========== ========= ======== ============= ============= ========
+Level      Sessions  Power    Worst on VDD  Worst on VSS  Limit
+========== ========= ======== ============= ============= ========
+llc_bank   0 to 3    27.7 mW  3.56 mV       3.81 mV       7 mV
+llc_bank   4         21.9 mW  3.56 mV       3.81 mV       7 mV
+llc_ctrl   0 to 3    16.1 mW  3.50 mV       3.25 mV       7 mV
+llc_ctrl   4         19.4 mW  3.96 mV       3.68 mV       7 mV
+llc_slice  0 to 3    135 mW   24.8 mV       16.0 mV       14 mV
+llc_slice  4         115 mW   29.8 mV       19.2 mV       14 mV
+========== ========= ======== ============= ============= ========
+
+The partitions keep their share in every session. In the bank the worst point lies in the logic
+and does not move with the session, and the running data macros see only about 1 mV. The top is
+over its share in every session. Its worst point is where control takes its supply (24.8 mV
+with control idle and 29.8 mV in session 4), and the top's own rows under control reach 17 to
+20 mV, so the top's grid over the south centre must carry more before the top meets its share.
+
 Reviews and models
 ------------------
 
