@@ -2,9 +2,9 @@
 
 CI_OUT = build/ci
 
-# Lock, design, bench and mutants; coverage joins at RTL freeze
+# Lock, design, bench, coverage and mutants
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/function-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function-$*
 
 # Early sign-off: constraints in every mode, and taps where the level is placed
 ci-early-llc_bank:

@@ -44,7 +44,9 @@ the placed slice 2% under it, so any smaller value would move it further from th
 and 16 ways give the full 256 KB. Control is the level furthest under its estimate, because its
 queues and tracker came out narrower than planned; it is neither padded nor cut.
 
-The RTL is not frozen yet. The commit at which it is frozen will be recorded here.
+The RTL is frozen as of commit b3d474c: nothing under ``rtl/`` has changed since, and the first
+whole sign-off runs of every level and the final benches ran on it. A later RTL change needs a
+reason from a sign-off report, a review or a failing test, and is recorded in ``runs/``.
 
 Units
 -----
