@@ -30,12 +30,14 @@ check-scan-shift-routed: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
 $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS)): check-scan-shift-routed-%:
 	python3 scripts/scan_shift.py $* --routed
 
-# Static drop of each routed level in every BIST session. The top takes
-# each partition's power from that partition's own run.
+# Static drop of each routed level in every BIST session, and of the top
+# at the workload's power too. The top takes each partition's session power
+# from that partition's own run, and its workload power from the partition's
+# sign-off run (or POWER, such as POWER="llc_bank=97.4 llc_ctrl=34.3").
 check-session-ir: $(addprefix check-session-ir-,$(CHECK_LEVELS))
 
 $(addprefix check-session-ir-,$(CHECK_LEVELS)): check-session-ir-%:
-	python3 scripts/session_ir.py $*
+	python3 scripts/session_ir.py $* $(addprefix --power ,$(POWER))
 
 check-session-ir-llc_slice: check-session-ir-llc_bank check-session-ir-llc_ctrl
 

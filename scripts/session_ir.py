@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -28,6 +29,8 @@ PERIOD_PS = 1111
 THREADS = os.environ.get("THREADS", "4")
 PARTITIONS = {"u_bank0": "llc_bank", "u_bank1": "llc_bank", "u_bank2": "llc_bank",
               "u_bank3": "llc_bank", "u_ctrl": "llc_ctrl"}
+WORKLOAD = "workload"
+PLANNED_SHEET = {"M8": 0.4, "M9": 0.4}
 
 
 def work_dir(level):
@@ -124,10 +127,59 @@ def top_powers():
     return rows
 
 
-def parse(log_text):
+def extraction_sheets():
+    """Sheet resistance of each metal in ohm a square. The platform's
+    extraction rules give a wire's resistance per um at the pattern width, in
+    kilo-ohms, as the first row of each layer's RESOVER table."""
+    path = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "rcx_patterns.rules"
+    if not path.exists():
+        raise CheckError(f"no extraction rules {path}")
+    sheets = {}
+    pattern = r"^Metal (\d+) RESOVER 0\s*\nDIST count \d+ width ([\d.]+)\s*\n\S+ \S+ \S+ ([\d.eE+-]+)"
+    for match in re.finditer(pattern, path.read_text(), re.M):
+        ohms = float(match.group(3)) * 1000 * float(match.group(2))
+        if ohms > 0:
+            sheets[f"M{match.group(1)}"] = ohms
+    for layer, ohms in PLANNED_SHEET.items():
+        sheets.setdefault(layer, ohms)
+    missing = [f"M{n}" for n in range(1, 10) if f"M{n}" not in sheets]
+    if missing:
+        raise CheckError(f"{path} gives no resistance for {', '.join(missing)}")
+    return {layer: sheets[layer] for layer in sorted(sheets) if int(layer[1:]) <= 9}
+
+
+def signoff_power(partition, given):
+    """Whole power of a partition in W, from its own sign-off run of the
+    current layout, else from the command line"""
+    report = PROJECT / "build" / "signoff" / partition / "report.json"
+    layout = final_def(partition)
+    if report.exists():
+        record = json.loads(report.read_text())
+        judged = record.get("inputs", {}).get(str(layout.relative_to(PROJECT)))
+        figure = record.get("figures", {}).get("power_mw")
+        current = hashlib.sha256(layout.read_bytes()).hexdigest()
+        if judged == current and figure:
+            return float(figure) * 1e-3, f"{report.relative_to(PROJECT)}"
+        print(f"{partition}: {report.relative_to(PROJECT)} is not of the current layout or has no power")
+    if partition in given:
+        return given[partition] * 1e-3, "the command line"
+    raise CheckError(f"no sign-off power of {partition}'s current layout: "
+                     f"give --power {partition}=MW")
+
+
+def workload_powers(given):
+    rows = []
+    for partition in sorted(set(PARTITIONS.values())):
+        watts, source = signoff_power(partition, given)
+        print(f"{WORKLOAD}: {partition} at {1000 * watts:.1f} mW from {source}")
+        rows += [(WORKLOAD, instance, watts, True) for instance, name in PARTITIONS.items() if name == partition]
+    return rows
+
+
+def parse(log_text, cases):
     """Worst drop and total power of each session and net from the log"""
     results = {}
-    blocks = re.split(r"^Session (\d+) ", log_text, flags=re.M)
+    blocks = re.split(r"^Session (\w+) ", log_text, flags=re.M)
     for session, body in zip(blocks[1::2], blocks[2::2]):
         same = re.match(r"same as (\d+)", body)
         if same:
@@ -137,12 +189,12 @@ def parse(log_text):
         drop = re.search(r"Worstcase IR drop:\s*([\d.eE+-]+)", body)
         power = re.search(r"Total power\s*:\s*([\d.eE+-]+)", body)
         if not drop or not power:
-            raise CheckError(f"session {session} on {net}: no drop in the solver's report")
+            raise CheckError(f"case {session} on {net}: no drop in the solver's report")
         results.setdefault(session, {})[net] = float(drop.group(1))
         results[session]["power_w"] = float(power.group(1))
-    missing = [str(s) for s in SESSIONS if str(s) not in results or not {"VDD", "VSS"} <= set(results[str(s)])]
+    missing = [str(s) for s in cases if str(s) not in results or not {"VDD", "VSS"} <= set(results[str(s)])]
     if missing:
-        raise CheckError(f"no results for sessions {', '.join(missing)}")
+        raise CheckError(f"no results for cases {', '.join(missing)}")
     return results
 
 
@@ -171,14 +223,24 @@ def located_drops(work, results, rows):
             result[f"{net}_where"] = worst[1]
 
 
+def power_figure(text):
+    match = re.fullmatch(r"(llc_bank|llc_ctrl)=([\d.]+)", text)
+    if not match:
+        raise argparse.ArgumentTypeError(f"{text}: give PARTITION=MW")
+    return match.group(1), float(match.group(2))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=LEVELS)
     parser.add_argument("--def", dest="def_path", help="routed DEF (the level's final/final.def by default)")
+    parser.add_argument("--power", type=power_figure, action="append", default=[], metavar="PARTITION=MW",
+                        help="the top's workload power of a partition without a sign-off run of its current layout")
     arguments = parser.parse_args()
     level = arguments.level
     work = work_dir(level) / ("given" if arguments.def_path else "")
     work.mkdir(parents=True, exist_ok=True)
+    cases = [str(s) for s in SESSIONS] + ([WORKLOAD] if level == "llc_slice" else [])
 
     try:
         limit, _ = limit_pct(level)
@@ -186,15 +248,20 @@ def main():
         if not layout.exists():
             raise CheckError(f"no routed layout {layout}")
         libraries = kit_libraries("TT")
-        rows = top_powers() if level == "llc_slice" else partition_powers(level, libraries)
+        if level == "llc_slice":
+            rows = top_powers() + workload_powers(dict(arguments.power))
+        else:
+            rows = partition_powers(level, libraries)
+        sheets = extraction_sheets()
         environment = dict(os.environ, IR_LEFS=" ".join(map(str, kit_lefs(flow_settings(level, ["ADDITIONAL_LEFS"])))),
                            IR_LIBS=" ".join(map(str, libraries)), IR_DEF=str(layout),
+                           IR_SHEETS=" ".join(f"{layer} {ohms:.4f}" for layer, ohms in sheets.items()),
                            IR_PERIOD=str(PERIOD_PS), IR_VOLTS=str(VOLTS), IR_POWERS=str(work / "powers.txt"))
         if level == "llc_slice":
             bumps = PROJECT / "flow" / "llc_slice" / "bumps.tcl"
             if not bumps.exists():
                 raise CheckError(f"no bump plan {bumps}")
-            environment.update(IR_BUMPS=str(bumps), IR_BUMP_LAYER="M9", IR_BUMP_STRAP="1.6")
+            environment.update(IR_BUMPS=str(bumps), IR_BUMP_LAYER="M9", IR_BUMP_STRAP="1.6", IR_IDEAL_LAYER="M6")
         if not shutil.which("openroad"):
             raise CheckError("no openroad on the PATH")
     except CheckError as error:
@@ -202,8 +269,10 @@ def main():
         return 2
 
     (work / "powers.txt").write_text("".join(f"{s} {{{name}}} {watts:.6e}\n" for s, name, watts, _ in rows))
-    print(f"{level}: {layout}, typical Liberty at {VOLTS} V, clk at {PERIOD_PS} ps in BIST mode, "
-          f"{len({row[1] for row in rows})} instances with session powers")
+    print(f"{level}: {layout}, typical Liberty at {VOLTS} V, clk at {PERIOD_PS} ps, "
+          f"{len({row[1] for row in rows})} instances with powers of their own")
+    print("sheet resistance, ohm a square: " + ", ".join(f"{layer} {ohms:.3f}" for layer, ohms in sheets.items())
+          + ("; M6 ideal" if level == "llc_slice" else ""))
 
     log = work / "session_ir.log"
     start = time.time()
@@ -218,7 +287,7 @@ def main():
             print(f"  {line}")
         return 2
     try:
-        results = parse(text)
+        results = parse(text, cases)
         located_drops(work, results, rows)
     except CheckError as error:
         print(f"{level}: cannot read the analysis: {error}, see {log}")
@@ -226,32 +295,32 @@ def main():
 
     limit_volts = limit / 100 * VOLTS
     active = "macros" if level != "llc_slice" else "blocks"
-    print(f"{'session':>7} {'power mW':>9} {'VDD mV':>7} {'VSS mV':>7} {'VDD at active ' + active:>22} "
+    print(f"{'case':>8} {'power mW':>9} {'VDD mV':>7} {'VSS mV':>7} {'VDD at active ' + active:>22} "
           f"{'VSS at active ' + active:>22}   limit {limit}% of {VOLTS} V, {1000 * limit_volts:.1f} mV "
           f"({time.time() - start:.0f} s)")
     over = []
-    for session in SESSIONS:
-        result = results[str(session)]
+    for case in cases:
+        result = results[case]
         worst = max(result["VDD"], result["VSS"])
         at_active = ["-" if result[f"{net}_active"] is None else f"{1000 * result[f'{net}_active']:.2f}"
                      for net in ("VDD", "VSS")]
-        print(f"{session:>7} {1000 * result['power_w']:>9.1f} {1000 * result['VDD']:>7.2f} "
+        print(f"{case:>8} {1000 * result['power_w']:>9.1f} {1000 * result['VDD']:>7.2f} "
               f"{1000 * result['VSS']:>7.2f} {at_active[0]:>22} {at_active[1]:>22}"
               f"   {'ok' if worst <= limit_volts else 'FAIL'}")
         if worst > limit_volts:
-            over.append(session)
-    for session in SESSIONS:
-        result = results[str(session)]
+            over.append(case)
+    for case in cases:
+        result = results[case]
         if "analysed_as" not in result:
-            print(f"session {session}: worst VDD at {result['VDD_where']}, VSS at {result['VSS_where']}")
+            print(f"{case}: worst VDD at {result['VDD_where']}, VSS at {result['VSS_where']}")
     # The top reads each partition's powers from its own layout's run alone.
     if not arguments.def_path:
         (work / "sessions.json").write_text(json.dumps(
             {"layout": str(layout), "limit_v": limit_volts, "sessions": results}, indent=1) + "\n")
     if over:
-        print(f"{level}: sessions {', '.join(map(str, over))} drop more than {limit}% of the supply")
+        print(f"{level}: cases {', '.join(over)} drop more than {limit}% of the supply")
         return 1
-    print(f"{level}: every session within {limit}% of the supply")
+    print(f"{level}: every case within {limit}% of the supply")
     return 0
 
 

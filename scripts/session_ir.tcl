@@ -1,4 +1,5 @@
-# Static drop of one level for each BIST session's set of active macros
+# Static drop of one level for each BIST session's set of active macros,
+# and of the top at the workload's power
 
 foreach lef $::env(IR_LEFS) {
   read_lef $lef
@@ -11,23 +12,47 @@ read_def $::env(IR_DEF)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Resistances are the platform's, as in the flow. It gives M8 and M9 none,
-# which stops the solver, so they take the 0.4 ohm a square that the top's
-# grid was planned with.
+# Resistances
+# Each metal takes the sheet resistance of the platform's extraction rules
+# (platforms/asap7/rcx_patterns.rules), which the caller reads. The rules
+# give no cut resistance, so the cuts take the platform's RC settings
+# (platforms/asap7/setRC.tcl, V1 to V8). The solver prefers set_layer_rc to
+# the technology's own figure, so every metal is set that way, per um of a
+# wire at the layer's default width and in kilo-ohms.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-foreach layer {M8 M9} {
-  set found [$tech findLayer $layer]
-  if {$found ne "NULL" && [$found getResistance] == 0} {
-    $found setResistance 0.4
+set micron [$tech getDbUnitsPerMicron]
+foreach {name ohms} $::env(IR_SHEETS) {
+  set layer [$tech findLayer $name]
+  set_layer_rc -layer $name -resistance [expr {$ohms / 1000.0 / ([$layer getWidth] / double($micron))}]
+}
+foreach name {V1 V2 V3 V4 V5 V6 V7 V8} {
+  if {[[$tech findLayer $name] getResistance] <= 0} {
+    error "no resistance for cut layer $name"
   }
 }
 
-# Vectorless logic power in BIST mode
+# The solver lumps a partition's whole current into one node on its M6
+# pins, so at the top we make M6 nearly ideal to let the current spread over
+# all of the partition's pin shapes, as it does in silicon. The pins' own
+# drop is in each partition's analysis. The solver takes one resistance a
+# layer, so this holds for the whole of M6. The top has no M6 wires, only
+# the landing pads of its via stacks, where less than half a micron of
+# spreading between V5 and V6 is lost. Zero would stop the solver.
+if {[info exists ::env(IR_IDEAL_LAYER)]} {
+  set layer [$tech findLayer $::env(IR_IDEAL_LAYER)]
+  set_layer_rc -layer $::env(IR_IDEAL_LAYER) -resistance [expr {0.001 / 1000.0 / ([$layer getWidth] / double($micron))}]
+}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] in {ROUTING CUT} && [$layer getResistance] > 0} {
+    puts "Resistance [$layer getName] [format %.4g [$layer getResistance]]"
+  }
+}
+
+# Vectorless logic power, in BIST mode but for the workload
 create_clock -name clk -period $::env(IR_PERIOD) [get_ports clk]
 if {[llength [get_ports -quiet cfg_clk]]} {
   create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 }
-set_case_analysis 1 [get_ports mbist_en]
 set_case_analysis 0 [get_ports scan_en]
 
 # Instances with a power of their own in each session
@@ -99,6 +124,7 @@ dict for {session powers} $sessions {
     continue
   }
   dict set done $powers $session
+  set_case_analysis [expr {$session eq "workload" ? 0 : 1}] [get_ports mbist_en]
   foreach {inst watts} $powers {
     set_pdnsim_inst_power -inst [$inst getName] -power $watts
   }
