@@ -440,29 +440,45 @@ session's active set is also checked on its own.
 BIST sessions
 ~~~~~~~~~~~~~
 
-``make check-session-ir`` analyses the static drop of each routed level once for each session.
-The session's macros draw the figures above, every other macro its leakage from its timing view
-(0.13 mW), and the logic the timer's vectorless power at the typical corner with the 1.111 ns
-clock. The top takes each partition's whole power in that session from the partition's own
-analysis and is fed at the bumps, while a partition is fed over its M6 pins. On the current
-layouts it gives:
+``make check-session-ir`` analyses the static drop of each routed level once for each session,
+and the top once more at the workload's power. In a session, the session's macros draw the
+figures above, every other macro its leakage from its timing view (0.13 mW), and the logic the
+timer's vectorless power at the typical corner with the 1.111 ns clock. The top takes each
+partition's whole power in that session from the partition's own analysis. In the workload
+case each partition draws the power of its own sign-off run (97.4 mW for a bank and 34.3 mW for
+control), and the top's own logic its vectorless power in functional mode. The top is fed at the
+bumps and a partition over its M6 pins. Every metal has the sheet resistance of the platform's
+extraction rules (0.56 ohm a square on M1, 0.38 on M6, 0.34 on M8 and 0.36 on M9), and every cut
+the resistance of the platform's RC settings (17.2 ohm on V1 down to 6.3 ohm on V8).
+
+The solver puts a partition's whole current into one node of its M6 pins near the partition's
+centre. A fraction of a micron of a 0.288 um pin then carries all of control's 49 mA to the
+nearest M7 strap, and the sign-off command's drop check of the top reads 52.9 mV there. In silicon
+the partition draws its current over all of its pins, and the drop along them is already in the
+partition's own analysis. The top's analyses therefore take the M6 pins as part of the
+partitions and make M6 nearly ideal (0.001 ohm a square). The solver sets one resistance for a
+whole layer, so this holds outside the partitions as well, but the top has no M6 wires of its
+own there. Only the landing pads of its via stacks lie on M6, and they lose less than half a
+micron of spreading between V5 and V6. This analysis stands in for the sign-off command's drop
+check of the top. On the current layouts it gives:
 
 ========== ========= ======== ============= ============= ========
-Level      Sessions  Power    Worst on VDD  Worst on VSS  Limit
+Level      Case      Power    Worst on VDD  Worst on VSS  Limit
 ========== ========= ======== ============= ============= ========
-llc_bank   0 to 3    27.7 mW  3.56 mV       3.81 mV       7 mV
-llc_bank   4         21.9 mW  3.56 mV       3.81 mV       7 mV
-llc_ctrl   0 to 3    16.1 mW  3.50 mV       3.25 mV       7 mV
-llc_ctrl   4         19.4 mW  3.96 mV       3.68 mV       7 mV
-llc_slice  0 to 3    135 mW   24.8 mV       16.0 mV       14 mV
-llc_slice  4         115 mW   29.8 mV       19.2 mV       14 mV
+llc_bank   0 to 3    27.7 mW  2.16 mV       2.30 mV       7 mV
+llc_bank   4         21.9 mW  2.16 mV       2.30 mV       7 mV
+llc_ctrl   0 to 3    16.1 mW  3.32 mV       3.07 mV       7 mV
+llc_ctrl   4         19.4 mW  3.75 mV       3.48 mV       7 mV
+llc_slice  0 to 3    135 mW   4.83 mV       4.06 mV       14 mV
+llc_slice  4         115 mW   5.59 mV       4.28 mV       14 mV
+llc_slice  workload  432 mW   9.08 mV       5.29 mV       14 mV
 ========== ========= ======== ============= ============= ========
 
-The partitions keep their share in every session. In the bank the worst point lies in the logic
-and does not move with the session, and the running data macros see only about 1 mV. The top is
-over its share in every session. Its worst point is where control takes its supply (24.8 mV
-with control idle and 29.8 mV in session 4), and the top's own rows under control reach 17 to
-20 mV, so the top's grid over the south centre must carry more before the top meets its share.
+Every level keeps its share in every case. In the bank the worst point lies in the logic at the
+north edge and does not move with the session, and the running data macros see only about 1 mV.
+In control the worst point is at the first history macro. The top's worst points lie in its own
+rows in the south band below control, at (273, 5) on VDD and (352, 6) on VSS. In the workload
+case control's pins see 8.2 mV on VDD and 4.2 mV on VSS, and the banks' pins 3.8 mV at most.
 
 Reviews and models
 ------------------
