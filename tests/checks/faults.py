@@ -87,6 +87,28 @@ def one_supply_point(text):
     return text.replace(match.group(0), match.group(1) + shape + match.group(3))
 
 
+def one_stack_to_control(text):
+    # The top's VDD vias onto control's M6 pins left out but the first
+    place = re.search(r"^\s+- u_ctrl llc_ctrl \+ \w+ \( (\d+) (\d+) \)", text, re.M)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", (final_dir("llc_ctrl") / "llc_ctrl.lef").read_text())
+    if not place or not size:
+        raise SystemExit("no placement or size of u_ctrl")
+    x0, y0 = int(place.group(1)), int(place.group(2))
+    x1, y1 = x0 + round(1000 * float(size.group(1))), y0 + round(1000 * float(size.group(2)))
+    start = text.index("\n    - VDD ", text.index("\nSPECIALNETS"))
+    end = text.index("\n    - ", start + 1)
+
+    def kept(line):
+        via = re.match(r"\s+NEW M6 \d+ \+ SHAPE \w+ \( (\d+) (\d+) \) via6_7_", line)
+        return not via or not (x0 <= int(via.group(1)) <= x1 and y0 <= int(via.group(2)) <= y1)
+
+    lines = text[start:end].split("\n")
+    spoiled = "\n".join(line for line in lines if kept(line))
+    if len(spoiled) == end - start:
+        raise SystemExit("no VDD vias onto u_ctrl in the top's DEF")
+    return text[:start] + spoiled + text[end:]
+
+
 def delayed_clock(netlist, register):
     # A port register clocked through twelve more buffers
     name = "\\" + register + " " if not re.fullmatch(r"\w+", register) else register + " "
@@ -169,7 +191,19 @@ def main():
     checks.append(("session drop: one supply point",
                    ["python3", "scripts/session_ir.py", SMALL, "--def",
                     write("one_supply_point.def", one_supply_point(layout.read_text()))],
-                   r"sessions [\d, ]+ drop more than"))
+                   r"cases [\w, ]+ drop more than"))
+
+    # Drop of the routed top, whose partitions' session powers are current
+    # after the run above and the bank's own
+    status, top_output = run(["python3", "scripts/session_ir.py", "llc_slice"])
+    top_layout = final_dir("llc_slice") / "final.def"
+    if status == 2 or not top_layout.exists():
+        print(f"session drop of the routed llc_slice did not run:\n{top_output}")
+        return 1
+    checks.append(("top drop: one via stack to control",
+                   ["python3", "scripts/session_ir.py", "llc_slice", "--def",
+                    write("one_stack_to_control.def", one_stack_to_control(top_layout.read_text()))],
+                   r"cases [\w, ]*workload drop more than"))
 
     status, skew_output = run(["python3", "scripts/port_skew.py", SMALL])
     table = PROJECT / "build" / "checks" / "port_skew" / SMALL / "slow.tsv"
@@ -190,6 +224,7 @@ def main():
         "scan shift": output,
         "scan shift routed": routed_output,
         "session drop": drop_output,
+        "top drop": top_output,
         "port skew": skew_output,
     }
 
