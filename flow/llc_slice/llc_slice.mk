@@ -44,12 +44,15 @@ cts-llc_slice: place-llc_slice
 route-llc_slice: cts-llc_slice
 	$(slice_make) route route-views
 
-# The layout merges the partitions' own GDS. The files that sign-off reads
-# are copied to final/ only when they change.
+# The layout merges the partitions' own GDS, and then keeps a single copy of
+# the cells that they share with the top. The files that sign-off reads are
+# copied to final/ only when they change.
 gds-llc_slice: route-llc_slice
 	$(slice_make) final-report final-gds finish-views
+	klayout -zz -r $(PROJECT_DIR)/flow/llc_slice/single_cells.py \
+	  -rd in_file=$(SLICE_RESULTS)/6_final.gds -rd out_file=$(SLICE_RESULTS)/6_final_single.gds
 	mkdir -p $(SLICE_FINAL)
-	for pair in 1_2_yosys.v:synth.v 6_final.v:final.v 6_final.def:final.def 6_final.gds:final.gds; do \
+	for pair in 1_2_yosys.v:synth.v 6_final.v:final.v 6_final.def:final.def 6_final_single.gds:final.gds; do \
 	  from=$(SLICE_RESULTS)/$${pair%%:*}; to=$(SLICE_FINAL)/$${pair##*:}; \
 	  cmp -s $$from $$to || cp -p $$from $$to || exit 1; \
 	done
