@@ -1,0 +1,33 @@
+name,figure,value
+llc_bank,bench_cycles,11732
+llc_bank,bench_hit_latency_cycles,9
+llc_bank,bench_mbist_cycles,10931
+llc_bank,bench_read_bytes_per_cycle,32
+llc_bank,cell_area_um2,3212.54
+llc_bank,core_area_um2,53121.7
+llc_bank,die_area_um2,53192.9
+llc_bank,excepted_endpoints,0
+llc_bank,exceptions,6
+llc_bank,hold_slack_ns,0.005549
+llc_bank,period_ns,1.111
+llc_bank,power_mw,97.4265
+llc_bank,setup_slack_ns,0.019019
+llc_bank,synth_cells,18441
+llc_bank,timed_endpoints,31662
+llc_bank,wire_length_um,622824
+llc_ctrl,bench_cycles,11732
+llc_ctrl,bench_hit_latency_cycles,9
+llc_ctrl,bench_mbist_cycles,10931
+llc_ctrl,bench_read_bytes_per_cycle,32
+llc_ctrl,cell_area_um2,2253.56
+llc_ctrl,core_area_um2,5465.11
+llc_ctrl,die_area_um2,5536.08
+llc_ctrl,excepted_endpoints,0
+llc_ctrl,exceptions,6
+llc_ctrl,hold_slack_ns,0.012334
+llc_ctrl,period_ns,1.111
+llc_ctrl,power_mw,34.3706
+llc_ctrl,setup_slack_ns,0.044542
+llc_ctrl,synth_cells,12716
+llc_ctrl,timed_endpoints,19957
+llc_ctrl,wire_length_um,94620.7
