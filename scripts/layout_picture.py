@@ -1,4 +1,4 @@
-# Small picture of a merged layout for the README: klayout -zz -r scripts/layout_picture.py -rd gds=... -rd png=...
+# Small picture of a merged layout for the README: klayout -zz -r scripts/layout_picture.py -rd gds=... -rd png=... -rd width=... -rd height=...
 import pya
 
 view = pya.LayoutView()
@@ -6,10 +6,25 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-index = view.load_layout(gds, 0)
+# Labels drawn as text, such as the macros' names, would cover the picture
+layout = pya.Layout(True)
+layout.read(gds)
+for cell in layout.each_cell():
+    for layer_index in layout.layer_indexes():
+        shapes = cell.shapes(layer_index)
+        texts = [shape for shape in shapes.each(pya.Shapes.STexts)]
+        for shape in texts:
+            shapes.erase(shape)
+
+# Macros without a layout of their own would be drawn as boxes with their names
+empty = [cell.cell_index() for cell in layout.each_cell() if cell.is_empty()]
+for cell_index in empty:
+    layout.delete_cell(cell_index)
+
+view.show_layout(layout, False)
 view.max_hier()
 
-# Signal metals only (M3, M4, M7): the grid's straps would hide everything at this size
+# Signal metals M3, M4 and M7 only: the grid's straps on M6 would hide everything at this size
 shown = {(30, 0): "#d09040", (40, 0): "#c04040", (70, 0): "#3060b0"}
 layer = view.begin_layers()
 while not layer.at_end():
