@@ -15,4 +15,5 @@ signoff-llc_slice: gds-llc_slice signoff-llc_ctrl
 	signoff run signoff/llc_slice.toml -j 4
 
 signoff-own: signoff-llc_slice
-	$(MAKE) -k flat-timing check-floorplan check-floorplan-llc_slice check-scan-shift check-scan-shift-llc_slice check-xcheck check-targets check-faults
+	$(MAKE) -k flat-timing check-floorplan check-floorplan-llc_slice check-scan-shift check-scan-shift-routed \
+	  check-port-skew check-session-ir check-xcheck check-targets check-faults
