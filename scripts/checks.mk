@@ -6,7 +6,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 
 .PHONY: check-floorplan check-scan-shift check-xcheck check-targets check-faults
 .PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-scan-shift-,$(CHECK_LEVELS))
-.PHONY: check-session-ir check-port-skew check-scan-shift-routed
+.PHONY: check-session-ir check-session-ir-faults check-port-skew check-scan-shift-routed
 .PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
 .PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
 
@@ -40,6 +40,11 @@ $(addprefix check-session-ir-,$(CHECK_LEVELS)): check-session-ir-%:
 	python3 scripts/session_ir.py $* $(addprefix --power ,$(POWER))
 
 check-session-ir-llc_slice: check-session-ir-llc_bank check-session-ir-llc_ctrl
+
+# The top's drop check on a bad copy of its layout, apart from check-faults
+# because only a routed top can be spoiled
+check-session-ir-faults:
+	python3 tests/checks/faults.py --top
 
 # Clock arrival at the port registers of each routed level, slow and fast
 check-port-skew: $(addprefix check-port-skew-,$(CHECK_LEVELS))

@@ -126,7 +126,42 @@ def delayed_clock(netlist, register):
     return netlist[:start] + chain + block + netlist[end:]
 
 
+def judge(checks, real):
+    passed = failed = 0
+    for name, command, message in checks:
+        status, output = run(command)
+        caught = status == 1 and re.search(message, output)
+        clean = not re.search(message, real[name.split(":")[0]])
+        if caught and clean:
+            passed += 1
+            print(f"ok    {name}")
+        else:
+            failed += 1
+            reason = "the real input shows it too" if not clean else f"exit {status}, no '{message}'"
+            print(f"FAIL  {name}: {reason}\n{output[-1500:]}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+def top_main():
+    # The landing checks route no top, so its case runs on its own target.
+    WORK.mkdir(parents=True, exist_ok=True)
+    status, top_output = run(["python3", "scripts/session_ir.py", "llc_slice"])
+    layout = final_dir("llc_slice") / "final.def"
+    if status == 2 or not layout.exists():
+        print(f"session drop of the routed llc_slice did not run:\n{top_output}")
+        return 1
+    spoiled = WORK / "one_stack_to_control.def"
+    spoiled.write_text(one_stack_to_control(layout.read_text()))
+    checks = [("top drop: one via stack to control",
+               ["python3", "scripts/session_ir.py", "llc_slice", "--def", str(spoiled)],
+               r"cases [\w, ]*workload drop more than")]
+    return judge(checks, {"top drop": top_output})
+
+
 def main():
+    if sys.argv[1:] == ["--top"]:
+        return top_main()
     WORK.mkdir(parents=True, exist_ok=True)
     try:
         placed = placed_def(LEVEL)
@@ -193,18 +228,6 @@ def main():
                     write("one_supply_point.def", one_supply_point(layout.read_text()))],
                    r"cases [\w, ]+ drop more than"))
 
-    # Drop of the routed top, whose partitions' session powers are current
-    # after the run above and the bank's own
-    status, top_output = run(["python3", "scripts/session_ir.py", "llc_slice"])
-    top_layout = final_dir("llc_slice") / "final.def"
-    if status == 2 or not top_layout.exists():
-        print(f"session drop of the routed llc_slice did not run:\n{top_output}")
-        return 1
-    checks.append(("top drop: one via stack to control",
-                   ["python3", "scripts/session_ir.py", "llc_slice", "--def",
-                    write("one_stack_to_control.def", one_stack_to_control(top_layout.read_text()))],
-                   r"cases [\w, ]*workload drop more than"))
-
     status, skew_output = run(["python3", "scripts/port_skew.py", SMALL])
     table = PROJECT / "build" / "checks" / "port_skew" / SMALL / "slow.tsv"
     if status != 0 or not table.exists():
@@ -224,24 +247,10 @@ def main():
         "scan shift": output,
         "scan shift routed": routed_output,
         "session drop": drop_output,
-        "top drop": top_output,
         "port skew": skew_output,
     }
 
-    passed = failed = 0
-    for name, command, message in checks:
-        status, output = run(command)
-        caught = status == 1 and re.search(message, output)
-        clean = not re.search(message, real[name.split(":")[0]])
-        if caught and clean:
-            passed += 1
-            print(f"ok    {name}")
-        else:
-            failed += 1
-            reason = "the real input shows it too" if not clean else f"exit {status}, no '{message}'"
-            print(f"FAIL  {name}: {reason}\n{output[-1500:]}")
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+    return judge(checks, real)
 
 
 if __name__ == "__main__":
