@@ -18,6 +18,11 @@ resized cores               llc_bank  GDS           +19.0      0       +5.5   3 
 resized cores               llc_ctrl  GDS           +48.4      0       +11.3  0                     0       2,199           partitions-routed.rst
 regfile straps              llc_ctrl  GDS           +45        0       +12    0                     0       2,261           control-ir.rst
 whole sign-off              llc_bank  GDS           +19.0      0       +5.5   3 edges               0       3,212           whole-signoff-partitions.rst
+whole sign-off, final bench llc_bank  signed off    +19.0      0       +5.5   3 edges               0       3,213           signoff-all-levels.rst
+whole sign-off, final bench llc_ctrl  signed off    +44.5      0       +12.3  0                     0       2,254           signoff-all-levels.rst
+partial sign-off            llc_slice GDS           +84.2      0       +10.5  0                     n/a     3,357           signoff-all-levels.rst
+whole sign-off              llc_slice open (ir)     +84.2      0       +10.5  0                     0       3,357           signoff-all-levels.rst
+flat timing                 all       GDS           +54.5      0       +10.1  n/a                   n/a     n/a             signoff-all-levels.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route

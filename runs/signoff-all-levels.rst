@@ -94,3 +94,39 @@ control 19.0 ps late) and within 7 ps at FF. The worst flat setup path lies insi
 ``bist_wbit`` against its port budget, a path that the flat run times from the top's real
 driver instead. Hold is worst flat inside bank 3 (``u_pipe.bresp_data`` shifting into its
 neighbour, +10.1 ps at FF), and the register port's inputs come next (+10.3 ps).
+
+Top, whole
+----------
+
+The whole run of the top at ad154c6, with the partitions' passing runs beside it, took 97
+minutes at ``-j 8``, most of it in DRC:
+
+.. code-block:: text
+
+   SIGNOFF OPEN llc_slice (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+     rebuilt, faults, record
+   PASS  drc      3 of 3 items passed   (the deck ran on 593 of the die's 2964 windows)
+   PASS  levels   2 of 2 items passed
+   FAIL  ir       drop/VDD 7.5689 % (at most 2), 53 mV at u_ctrl [open: tool: ...]
+
+=========================== ==============
+Figure                      llc_slice
+=========================== ==============
+setup slack, SS             +84.2 ps
+hold slack, FF              +10.5 ps
+clock skew                  37.2 ps
+skew at port registers      26.7 ps
+placed cells (top's own)    23,917
+power (workload)            436 mW
+static drop                 7.57% (open)
+lines and branches covered  99.5% and 99.2%
+mutants caught              29 of 30
+control-logic mutants       20 of 20
+router violations           0
+DRC beyond stock rules      0
+=========================== ==============
+
+Every other check passed, among them ``gatesim`` (24 of 24), ``lvs``, ``equiv``, ``rtl``,
+``crossings``, ``clocks`` and ``slack`` in all three modes at every corner. The own drop check
+that stands in for ``ir`` gives 9.08 mV (1.30%) on VDD and 5.29 mV on VSS at the workload's
+432 mW (``make check-session-ir-llc_slice``, in ``doc/plan.rst``).

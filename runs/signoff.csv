@@ -31,3 +31,20 @@ llc_ctrl,setup_slack_ns,0.044542
 llc_ctrl,synth_cells,12716
 llc_ctrl,timed_endpoints,19957
 llc_ctrl,wire_length_um,94620.7
+llc_slice,bench_cycles,11732
+llc_slice,bench_hit_latency_cycles,9
+llc_slice,bench_mbist_cycles,10931
+llc_slice,bench_read_bytes_per_cycle,32
+llc_slice,cell_area_um2,3356.72
+llc_slice,core_area_um2,291094
+llc_slice,die_area_um2,291094
+llc_slice,excepted_endpoints,342
+llc_slice,exceptions,12
+llc_slice,hold_slack_ns,0.010468
+llc_slice,max_delays_ns,1
+llc_slice,period_ns,1.111
+llc_slice,power_mw,435.981
+llc_slice,setup_slack_ns,0.084153
+llc_slice,synth_cells,9337
+llc_slice,timed_endpoints,35007
+llc_slice,wire_length_um,829585

@@ -10,70 +10,83 @@ exactly two cycles.
 
 ![Routed slice, signal metals M3, M4 and M7](doc/figures/slice_layout.png)
 
-The picture is the routed top with the partitions' layouts merged (the top's routed GDS at commit 7e6b1ca,
-drawn by `scripts/layout_picture.py`). The four banks stand in a row with their data macros in four
-columns, control sits at the south centre, and the query, register and BIST paths climb the
-channel between the second and third bank to the north band.
+The picture is the routed top with the partitions' layouts merged (the top's GDS at commit
+ad154c6, drawn by `scripts/layout_picture.py`). The four banks stand in a row with their data
+macros in four columns, control sits at the south centre, and the query, register and BIST
+paths climb the channel between the second and third bank to the north band.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS (0.63 V, 100 C), setup | 1.111 ns, 35 ps uncertainty, 5% OCV | slack +19.0 ps bank, +45 ps control, +73 ps top on the partitions' views | sign-off `slack` of each level |
-| Hold at FF | met, 8 ps uncertainty | +5.5 ps bank, +12 ps control, +10.6 ps top | sign-off `slack` |
-| Modes | func, mbist, shift | all three timed at SS, TT and FF on each level | sign-off `slack` |
+| Clock at SS (0.63 V, 100 C), setup | 1.111 ns, 35 ps uncertainty, 5% OCV | slack +19.0 ps bank, +44.5 ps control, +84.2 ps top on the partitions' views, +54.5 ps flat | sign-off `slack` of each level, `make flat-timing` |
+| Hold at FF | met, 8 ps uncertainty | +5.5 ps bank, +12.3 ps control, +10.5 ps top, +10.1 ps flat | sign-off `slack`, `make flat-timing` |
+| Modes | func, mbist, shift | all three met at SS, TT and FF on each level, and flat at SS and FF | sign-off `slack`, `make flat-timing` |
 | Hit latency | at most 10 cycles | 9 | bench `workload` |
 | Read bandwidth | 32 bytes a cycle (28.8 GB/s) | 32 | bench `workload` |
-| BIST | all 77 macros, at most 20 active, under 20,000 cycles | 77 macros, 16 or 13 active, 10,931 cycles; a planted fault is found | bench `mbist`, `mbist_fault` |
-| Scan chains | at most 400 flops, each within its partition | bank 16 of 232 to 235, control 10 of 307 to 308, top 16 of 28 to 316 | `make check-floorplan`, `check-scan-shift` |
-| SLVT share | at most 32% of cells | 6.4% bank, 0.4% control, 5.6% slice | `make check-targets` (after the clock tree) |
-| Utilization | bank 54%, control 52% | 54.0% and 52.8% placed | `make check-floorplan` |
-| Plain channels | at most 12 um | 10.31 um | `make check-floorplan-llc_slice` |
+| BIST | all 77 macros, at most 20 active, under 20,000 cycles | 77 macros, 16 or 13 active, 10,931 cycles; faults planted in one macro of every bank, and in every macro, are each found | bench `mbist`, `mbist_fault` |
+| Scan chains | at most 400 flops, each within its partition | bank 16 of 232 to 234, control 10 of 307 to 308, top 16 of 28 to 316; all 90 chains shift on the routed netlists | `make check-floorplan`, `check-scan-shift-routed` |
+| Skew at port registers | 5% of the period | 16.7 ps bank, 2.9 ps control, 26.7 ps top | sign-off `clocks`, `make check-port-skew` |
+| SLVT share | at most 32% of cells | 7.0% bank, 0.2% control, 12.3% top, 7.2% over all levels | `make check-targets` |
+| Utilization | bank 54%, control 52% | 54.6% and 53.5% | sign-off `placement` |
+| Plain channels | at most 12 um | 10.26 um | `make check-floorplan-llc_slice` |
 | Outline | 1.1 wide by 1 tall | 565.1 x 515.2 um | top floorplan |
-| Static IR drop | 1% in a partition, 2% in the top | control 0.56% (VDD), 0.52% (VSS); bank passes | sign-off `ir` |
-| Cells | about 119,000 and 77 macros | 116,917 placed without taps (98,130 synthesized) | first placement |
-| Router violations, LVS | none | 0 in both partitions; LVS passes in both | sign-off `routing`, `lvs` |
+| Static IR drop | 1% in a partition, 2% in the top | bank 0.69%, control 0.56%; top 7.57% in sign-off (open, see below), 1.30% in the own check; every BIST session within its share | sign-off `ir`, `make check-session-ir` |
+| Cells | about 119,000 and 77 macros | 129,032 placed after the clock trees and repair (4 x 22,645, 14,535 and 23,917), 98,130 synthesized | sign-off `placement` |
+| Router violations, LVS, DRC | none, no class beyond a stock block's | 0 at every level; LVS and DRC pass at every level | sign-off `routing`, `lvs`, `drc` |
+| Coverage | 90% of lines and branches | bank 100% and 100%, control 99.1% and 98.6%, slice 99.5% and 99.2% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control logic | bank 30 and 18, control 29 and 19, slice 29 and 20 | sign-off `mutants` |
 
-
-The partition figures come from their whole sign-off runs at commit aea3f84 and control's drop
-fix at 5088242, the top's timing from a `slack,clocks,electrical` run at 0db3b30 (before the
-partitions were resized), and the bench figures from the landing checks at 98b087d. The records
-in `runs/` say which run gave which number.
+The partition figures come from their whole sign-off runs at commit c88b24e, the top's from its
+whole run at ad154c6, flat timing from `make flat-timing` at ad154c6, and the own checks from
+their runs on the same layouts. Excerpts of each report stand in `runs/excerpts/`, and
+`runs/signoff-all-levels.rst` tells the story of these runs.
 
 ## State
 
-Nothing is signed off yet: no level has reached SIGNOFF PASS.
+Both partitions are signed off: `llc_bank` and `llc_ctrl` each gave SIGNOFF PASS (27 checks) at
+commit c88b24e, and their figures are in `runs/signoff.csv`. The top's whole run at ad154c6
+gave SIGNOFF OPEN (28 passed, DRC, LVS and the levels check among them): its only open item is
+the static drop, which the sign-off analysis reads on one node of each partition's pins (below).
+A clean-clone run of `.ci/run` at 76bec53 gave 20 passed and 0 failed in 51 minutes.
+
+The RTL is frozen as of commit b3d474c (`doc/plan.rst`). Later changes need a reason from a
+report, a review or a failing test.
 
 Closed:
 
-* the specification (`doc/interface.rst`), the plan (`doc/plan.rst`) with the port budgets, and
-  the design review with both reviews' cases (`doc/design_review.rst`);
+* the specification (`doc/interface.rst`) with the behaviours that the bench checks, the plan
+  (`doc/plan.rst`) with the port budgets, and the design review with both reviews' cases;
 * the two protocol models, which pass (`make model`, `doc/model.rst`);
-* the full RTL of every level, and the slice testbench with its reference model, whose nine runs
-  pass on the RTL and, in both partitions' gate-level runs, on their netlists;
-* mutants at the top and in the bank (above both bars), and coverage of both partitions in
-  their whole runs;
-* both partitions routed to GDS with their views, clean in routing, LVS, slack, clocks and
-  electrical checks at every corner and mode;
-* the top routed on the partitions' views with its GDS merged, clean in slack, clocks and
-  electrical checks;
-* the landing checks in `.ci/run`.
+* the full RTL of every level and the slice testbench with its reference model, whose twelve
+  runs pass on the RTL and on every level's synthesized and routed netlists;
+* every level routed to GDS, with the partitions' LEF and slow, typical and fast Liberty
+  views, each written in a session of its own;
+* flat timing across the levels in all three modes at SS and FF;
+* the own checks of scan shift on the routed netlists, port register skew, the static drop of
+  each BIST session, utilization, channels, SLVT share and chain lengths, each seen to fail on
+  a bad input;
+* coverage and the routed partitions' own checks in the landing checks (`.ci/run`).
 
-Open, each with its figure in `signoff/pending`:
+Open, each in `signoff/pending`:
 
-* mutants of the control partition's own draw: 25 of 30 caught, against 26;
-* the figures record (`runs/signoff.csv`), which waits for a passing whole run;
-* the whole sign-off of the top, flat timing across the levels, the scan shift on routed
-  netlists and the static drop of each BIST session, which were not finished in this round;
-* the RTL is not frozen yet.
+* `llc_slice:ir`, a 'tool:' item: the sign-off drop analysis puts each partition's whole power
+  on one node of its 0.288 um M6 supply pins and reads 7.57% on VDD and 4.87% on VSS at
+  `u_ctrl`. With only M6 made ideal the same grid reads 1.27%. The own check
+  `make check-session-ir-llc_slice`, which counts the pins in the partitions' own analyses,
+  stands in with 1.30% (9.08 mV) on VDD and 5.29 mV on VSS. Wider M6 supply pins in the
+  partitions would satisfy the analysis as it stands, at the cost of laying both out again.
 
-Weaknesses that are known and not mended: the bank's fast-corner hold margin is only 5.5 ps;
-the bank's grid step warns of 436 missing M4 to M5 vias at macro stripe edges (grid and drop
-checks pass); the scan shift simulation has run only on netlists before the clock tree;
-equivalence holds `scan_en` at 0, and at the top runs without the clock-control rule, so the
-`clk` and `cfg_clk` crossings are not proved there; one core reset synchronizer serves the whole
-die; and the top's timing figure above predates the partitions' resizing.
-
+Weaknesses that are known and not mended: the bank's fast-corner hold margin is only 5.5 ps
+(10.1 ps flat); the bank's grid step warns of 436 missing M4 to M5 vias at macro stripe edges
+(grid and drop checks pass); the partitions' M6 supply pins are 0.288 um straps, which is what the top's drop
+analysis stumbles on; the own drop check of the top makes M6 nearly ideal over the whole layer,
+not only inside the partitions, and its fault case runs apart from the landing checks
+(`make check-session-ir-faults`, 34 minutes); equivalence holds `scan_en` at 0, and at the top
+runs without the clock-control rule, so the `clk` and `cfg_clk` crossings are not proved there;
+one core reset synchronizer serves the whole die; the DRC deck runs on the windows that the
+sign-off command draws, not on the whole die; and the cell count after repair is 8% over the
+planned 119,000.
 
 ## Layout of the repository
 
@@ -85,8 +98,8 @@ die; and the top's timing figure above predates the partitions' resizing.
 | `flow/` | constraints by level and mode, and the floorplan, grid, pin, scan, clock and repair scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | the sign-off configurations, the specification's limits and the pending list |
-| `scripts/`, `tests/` | the project's own checks (floorplan and scan targets, scan shift, four-state run, targets table), flat timing, and their inputs |
-| `runs/` | the run table and a record of each run that decided something |
+| `scripts/`, `tests/` | the project's own checks (floorplan and scan targets, scan shift, port register skew, drop of each BIST session, four-state run, targets table), flat timing, the layout picture, and their inputs |
+| `runs/` | the run table, a record of each run that decided something, the figures that sign-off records (`signoff.csv`, written by `signoff run --record`) and excerpts of the sign-off reports |
 
 ## Building and checking
 
@@ -97,10 +110,11 @@ runs the protocol models.
 
 | Command | Does |
 |---|---|
-| `.ci/run` | the landing checks: lock, design, bench and mutants at every level, the bank through placement with the flow's own checks, equivalence, floorplan targets, both partitions to their views, early sign-off of every level, and the own checks on bad inputs; it ends with a pass and fail count |
+| `.ci/run` | the landing checks: lock, design, bench, coverage and mutants at every level, the bank through placement with the flow's own checks, equivalence, floorplan targets, both partitions to their views, early sign-off of every level, the own checks on bad inputs, and the routed partitions' scan shift, port register skew and BIST-session drop; it ends with a pass and fail count |
 | `make handoff-llc_bank handoff-llc_ctrl` | the partitions from RTL to GDS, netlist, LEF and Liberty views in `build/NAME/final/` |
 | `make gds-llc_slice` | the top on the partitions' views, with their GDS merged |
-| `make signoff` | every level rebuilt and signed off, with the own scripts |
+| `make signoff` | every level rebuilt and signed off whole, then flat timing and the own scripts |
+| `make flat-timing` | flat timing of every level's routed netlist and parasitics, in each mode at SS and FF |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` is a working folder and is never committed.
