@@ -237,8 +237,8 @@ Every budget above counts from the mean clock arrival at the registers of its cl
 register that the tree clocks early or late spends the difference out of its share. ``make
 check-port-skew`` reads each routed netlist with its extracted parasitics and propagated clocks,
 finds every register that a port reaches directly (the first behind an input and the last before
-an output) and fails when one of them stands more than 5% of the period from the mean, which is
-55.6 ps at ``clk`` and 500 ps at ``cfg_clk``. The top is read with the partitions' timing views,
+an output) and fails when one of them stands further from the mean than the 35 ps of setup
+uncertainty that the constraints set aside at every clock. The top is read with the partitions' timing views,
 so its figures count only its own registers. On the current layouts it gives:
 
 .. list-table::
@@ -267,5 +267,4 @@ so its figures count only its own registers. On the current layouts it gives:
 
 The bank's furthest register is a response register at the slow corner and the BIST address
 register at the fast one, and the top's are on ``rsp_data`` and ``qry_rsp_valid``. Each is well
-inside the 35 ps of setup uncertainty that every partition budget already sets aside, so the
-budgets stand as derived.
+inside that 35 ps, so the budgets stand as derived.

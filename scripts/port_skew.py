@@ -19,10 +19,10 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 PARTITIONS = ("llc_bank", "llc_ctrl")
 THREADS = os.environ.get("THREADS", "4")
 
-# Port registers may stand 5% of the period from the mean arrival on ASAP7,
-# and never less than 30 ps (sign-off's clocks check).
-SHARE = 0.05
-FLOOR_PS = 30.0
+# Every port budget counts from the mean clock arrival, and the constraints
+# set aside their setup uncertainty for the tree's spread, so a port register
+# may stand that far from the mean.
+UNCERTAINTY = re.compile(r"^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[all_clocks\]", re.MULTILINE)
 
 
 def limits_ps(level):
@@ -30,12 +30,19 @@ def limits_ps(level):
     path = PROJECT / "signoff" / f"{level}.limits.toml"
     if not path.exists():
         raise CheckError(f"no limits file {path}")
+    sdc = PROJECT / "flow" / "constraints" / f"{level}.sdc"
+    if not sdc.exists():
+        raise CheckError(f"no constraints {sdc}")
+    found = UNCERTAINTY.findall(sdc.read_text())
+    if len(found) != 1:
+        raise CheckError(f"{sdc} gives no single setup uncertainty for all clocks")
+    limit = float(found[0])
     limits = {}
     for entry in tomllib.loads(path.read_text()).get("timing", {}).get("clock", []):
         if "func" not in entry.get("modes", ["func"]):
             continue
         for name in entry.get("name", []):
-            limits.setdefault(name, (max(SHARE * entry["period_ns"] * 1000, FLOOR_PS), entry["period_ns"]))
+            limits.setdefault(name, (limit, entry["period_ns"]))
     if "clk" not in limits:
         raise CheckError(f"{path} gives no period of clk in func mode")
     return limits
@@ -123,7 +130,7 @@ def main():
                 raise CheckError(f"no parasitics {path}")
         print(f"{level}: {netlist}, limits from the mean " + ", ".join(
             f"{clock} {limit:.1f} ps" for clock, (limit, _) in limits.items())
-              + f" ({SHARE:.0%} of the period, at least {FLOOR_PS:.0f} ps)")
+              + " (the constraints' setup uncertainty)")
         results = {}
         for corner in CORNERS:
             start = time.time()

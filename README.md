@@ -26,7 +26,7 @@ paths climb the channel between the second and third bank to the north band.
 | Read bandwidth | 32 bytes a cycle (28.8 GB/s) | 32 | bench `workload` |
 | BIST | all 77 macros, at most 20 active, under 20,000 cycles | 77 macros, 16 or 13 active, 10,931 cycles; faults planted in one macro of every bank, and in every macro, are each found | bench `mbist`, `mbist_fault` |
 | Scan chains | at most 400 flops, each within its partition | bank 16 of 232 to 234, control 10 of 307 to 308, top 16 of 28 to 316; all 90 chains shift on the routed netlists | `make check-floorplan`, `check-scan-shift-routed` |
-| Skew at port registers | 5% of the period | 16.7 ps bank, 2.9 ps control, 26.7 ps top | sign-off `clocks`, `make check-port-skew` |
+| Skew at port registers | sign-off's `clocks` bound; the port budgets set aside the 35 ps setup uncertainty | 16.7 ps bank, 2.9 ps control, 26.7 ps top in sign-off; at most 17.8 ps from the mean in the own check | sign-off `clocks`, `make check-port-skew` |
 | SLVT share | at most 32% of cells | 7.0% bank, 0.2% control, 12.3% top, 7.2% over all levels | `make check-targets` |
 | Utilization | bank 54%, control 52% | 54.6% and 53.5% | sign-off `placement` |
 | Plain channels | at most 12 um | 10.26 um | `make check-floorplan-llc_slice` |
