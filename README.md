@@ -48,7 +48,9 @@ Both partitions are signed off: `llc_bank` and `llc_ctrl` each gave SIGNOFF PASS
 commit c88b24e, and their figures are in `runs/signoff.csv`. The top's whole run at ad154c6
 gave SIGNOFF OPEN (28 passed, DRC, LVS and the levels check among them): its only open item is
 the static drop, which the sign-off analysis reads on one node of each partition's pins (below).
-A clean-clone run of `.ci/run` at 76bec53 gave 20 passed and 0 failed in 51 minutes.
+A clean-clone run of `.ci/run` at 76bec53 gave 20 passed and 0 failed in 51 minutes. The port
+skew check changed after it (d99b363), and its CI steps, both partitions' skew and the fault
+cases (10 of 10), passed again on their own.
 
 The RTL is frozen as of commit b3d474c (`doc/plan.rst`). Later changes need a reason from a
 report, a review or a failing test.
@@ -85,8 +87,11 @@ not only inside the partitions, and its fault case runs apart from the landing c
 (`make check-session-ir-faults`, 34 minutes); equivalence holds `scan_en` at 0, and at the top
 runs without the clock-control rule, so the `clk` and `cfg_clk` crossings are not proved there;
 one core reset synchronizer serves the whole die; the DRC deck runs on the windows that the
-sign-off command draws, not on the whole die; and the cell count after repair is 8% over the
-planned 119,000.
+sign-off command draws, not on the whole die; the cell count after repair is 8% over the
+planned 119,000; the bench works out a planted fault's fail bits with the same name-matching
+rule that the macro models use to plant it, so a fault in that rule would not show; and the bench
+judges no output during scan shift and for the two clock edges after it, since the port
+registers then carry chain data.
 
 ## Layout of the repository
 
