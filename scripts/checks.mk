@@ -9,6 +9,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 .PHONY: check-session-ir check-session-ir-faults check-port-skew check-scan-shift-routed
 .PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
 .PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
+.PHONY: check-bist-netlist check-bist-netlist-faults test-tables check-test-tables
 
 # Floorplan and scan targets of the placed partitions. The top has its own
 # target, for when it is placed on the partitions' real abstracts.
@@ -51,6 +52,26 @@ check-port-skew: $(addprefix check-port-skew-,$(CHECK_LEVELS))
 
 $(addprefix check-port-skew-,$(CHECK_LEVELS)): check-port-skew-%:
 	python3 scripts/port_skew.py $*
+
+# The bench's BIST, planted-fault and workload runs on the routed netlists of
+# every level together, flat, with no delays
+BIST_NETLIST_OUT ?= build/bist_netlist
+
+check-bist-netlist:
+	python3 scripts/bist_netlist.py --out $(BIST_NETLIST_OUT)
+
+# The same runs on a bank netlist with one fail bit tied high, apart from
+# check-faults because only a routed top can run them
+check-bist-netlist-faults:
+	python3 tests/checks/faults.py --bist
+
+# Result bit and scan chain tables of the test description, from the routed
+# netlists and chain files
+test-tables:
+	python3 scripts/bist_scan_tables.py
+
+check-test-tables:
+	python3 scripts/bist_scan_tables.py --check
 
 # No unknown control output of the slice RTL after reset
 check-xcheck:
