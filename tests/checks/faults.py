@@ -126,6 +126,14 @@ def delayed_clock(netlist, register):
     return netlist[:start] + chain + block + netlist[end:]
 
 
+def forced_fail_bit(netlist, bit):
+    # The bank's fail output of one macro tied high, as a collar stuck at fail would read
+    match = re.search(rf"^ \w+ (\S+) \(\.A\([^)]*\),\s*\.Y\(bist_fail\[{bit}\]\)\);$", netlist, re.M)
+    if not match:
+        raise SystemExit(f"no buffer drives bist_fail[{bit}] in the bank netlist")
+    return netlist.replace(match.group(0), f" TIEHIx1_ASAP7_75t_R {match.group(1)} (.H(bist_fail[{bit}]));")
+
+
 def judge(checks, real):
     passed = failed = 0
     for name, command, message in checks:
@@ -159,9 +167,32 @@ def top_main():
     return judge(checks, {"top drop": top_output})
 
 
+def bist_main():
+    # The BIST runs need every level routed, so their case runs on its own target.
+    WORK.mkdir(parents=True, exist_ok=True)
+    status, real_output = run(["python3", "scripts/bist_netlist.py", "--out", str(WORK / "bist_netlist")])
+    netlist = final_dir(LEVEL) / "final.v"
+    if status != 0 or not netlist.exists():
+        print(f"BIST runs on the routed netlists did not pass:\n{real_output}")
+        return 1
+    spoiled = WORK / "forced_fail_bit.v"
+    spoiled.write_text(forced_fail_bit(netlist.read_text(), 6))
+    checks = [("bist netlist: a fail bit tied high",
+               ["python3", "scripts/bist_netlist.py", "--out", str(WORK / "bist_netlist_forced"),
+                "--netlist", f"{LEVEL}={spoiled}"],
+               r"FAIL test=mbist: .*fail bits read 6 24 42 60, expected none"),
+              ("test tables: a fail bit tied high",
+               ["python3", "scripts/bist_scan_tables.py", "--check", "--netlist", f"{LEVEL}={spoiled}"],
+               r"tables: result bit 6: llc_bank bist_fail\[6\] comes from \S+ \(TIEHI")]
+    real = {"bist netlist": real_output, "test tables": run(["python3", "scripts/bist_scan_tables.py", "--check"])[1]}
+    return judge(checks, real)
+
+
 def main():
     if sys.argv[1:] == ["--top"]:
         return top_main()
+    if sys.argv[1:] == ["--bist"]:
+        return bist_main()
     WORK.mkdir(parents=True, exist_ok=True)
     try:
         placed = placed_def(LEVEL)
