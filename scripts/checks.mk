@@ -84,3 +84,13 @@ check-targets:
 # Every check above on a bad copy of its input, where it must fail
 check-faults:
 	python3 tests/checks/faults.py
+
+# Cells of every level by stage and kind, from the flow's netlists and DEFs.
+# CELLS_TABLE=FILE also writes the plan's short table.
+.PHONY: report-cells check-cell-count-faults
+report-cells:
+	python3 scripts/cell_count.py $(if $(CELLS_TABLE),--rst $(CELLS_TABLE))
+
+# The cell count on a small made-up build, whole and with each fault
+check-cell-count-faults:
+	python3 tests/checks/cell_count_faults.py
