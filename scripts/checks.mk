@@ -9,6 +9,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 .PHONY: check-session-ir check-session-ir-faults check-port-skew check-scan-shift-routed
 .PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
 .PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
+.PHONY: check-ring-pins check-ring-pins-faults ring-pin-table
 .PHONY: check-bist-netlist check-bist-netlist-faults test-tables check-test-tables
 
 # Floorplan and scan targets of the placed partitions. The top has its own
@@ -84,6 +85,20 @@ check-targets:
 # Every check above on a bad copy of its input, where it must fail
 check-faults:
 	python3 tests/checks/faults.py
+
+# Ring pins of the slice's abstract: each ring_in bit on the west edge at the
+# height and on the layer of its ring_out bit on the east edge
+RING_LEF ?= $(HANDOFF_OUT)/llc_slice/llc_slice.lef
+
+check-ring-pins:
+	python3 scripts/ring_pins.py $(RING_LEF)
+
+check-ring-pins-faults:
+	python3 tests/checks/faults.py --ring $(RING_LEF)
+
+# The pin table of the integration notes, from the same abstract
+ring-pin-table:
+	python3 scripts/ring_pins.py $(RING_LEF) --table doc/integration.rst --source build/handoff/llc_slice/llc_slice.lef
 
 # Cells of every level by stage and kind, from the flow's netlists and DEFs.
 # CELLS_TABLE=FILE also writes the plan's short table.

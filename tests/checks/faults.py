@@ -134,6 +134,16 @@ def forced_fail_bit(netlist, bit):
     return netlist.replace(match.group(0), f" TIEHIx1_ASAP7_75t_R {match.group(1)} (.H(bist_fail[{bit}]));")
 
 
+def moved_ring_pin(lef):
+    # ring_out_data[17] one M4 track (48 nm) lower on the east edge than its ring_in bit on the west
+    match = re.search(r"(^  PIN ring_out_data\[17\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;)", lef, re.S | re.M)
+    if not match:
+        raise SystemExit("no ring_out_data[17] in the abstract")
+    x0, y0, x1, y1 = (float(value) for value in match.group(2, 3, 4, 5))
+    moved = f"{match.group(1)}{x0:g} {y0 - 0.048:.3f} {x1:g} {y1 - 0.048:.3f}{match.group(6)}"
+    return lef.replace(match.group(0), moved)
+
+
 def judge(checks, real):
     passed = failed = 0
     for name, command, message in checks:
@@ -188,9 +198,25 @@ def bist_main():
     return judge(checks, real)
 
 
+def ring_main(lef):
+    # Only a routed top has an abstract, so the ring case runs on its own target.
+    WORK.mkdir(parents=True, exist_ok=True)
+    status, real_output = run(["python3", "scripts/ring_pins.py", lef])
+    if status != 0:
+        print(f"ring pin check of {lef} did not pass:\n{real_output}")
+        return 1
+    spoiled = WORK / "moved_ring_pin.lef"
+    spoiled.write_text(moved_ring_pin(Path(lef).read_text()))
+    checks = [("ring pins: one pin a track lower", ["python3", "scripts/ring_pins.py", str(spoiled)],
+               r"ring_in_data\[17\] spans y [\d.]+ to [\d.]+ um and ring_out_data\[17\] ")]
+    return judge(checks, {"ring pins": real_output})
+
+
 def main():
     if sys.argv[1:] == ["--top"]:
         return top_main()
+    if sys.argv[1:2] == ["--ring"] and len(sys.argv) == 3:
+        return ring_main(sys.argv[2])
     if sys.argv[1:] == ["--bist"]:
         return bist_main()
     WORK.mkdir(parents=True, exist_ok=True)
