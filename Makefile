@@ -9,6 +9,9 @@ all: handoff-llc_bank handoff-llc_ctrl
 include tools/flow.mk
 include $(wildcard flow/llc_*/llc_*.mk)
 
+# Views of every level for chip integration
+include tools/handoff.mk
+
 # Equivalence, the project's own checks, the protocol models and the landing checks
 include tools/eqcheck.mk
 include scripts/checks.mk
