@@ -545,7 +545,8 @@ def by_bus(buses):
     return text_table(rows, ["Bus", *BUFFER_KINDS, "all"])
 
 
-def plan_table(counts):
+def plan_tables(counts, cells):
+    """The plan's short tables: counts by stage, and the final cell area"""
     columns = ("synthesized", "placed", "clock tree", "final")
     rows = []
     totals = Counter()
@@ -556,13 +557,23 @@ def plan_table(counts):
         for index, value in enumerate(values):
             totals[index] += copies * value
     rows.append(["slice", *[number(totals[index]) for index in range(len(columns) + 1)]])
-    return rst_table(rows, ["Level", "Synthesized", "Placed", "Clock tree", "Final", "Tap cells"])
+    stages = rst_table(rows, ["Level", "Synthesized", "Placed", "Clock tree", "Final", "Tap cells"])
+
+    rows = []
+    for level in LEVELS:
+        final = counts[level]["final"]
+        sizes = [cells[master]["size"] for name, (master, _) in final["layout"].components.items()
+                 if final["names"][name] in KINDS]
+        area = sum(width * height for width, height in sizes)
+        rows.append([f"``{level}``", number(len(sizes)), f"{area:,.0f}", f"{area / len(sizes):.3f}"])
+    area = rst_table(rows, ["Level", "Final cells", "Cell area (um2)", "Average (um2)"])
+    return stages, area
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=str(PROJECT / "build"), help="folder of the levels' flow runs")
-    parser.add_argument("--rst", help="also write the short table of the plan to this file")
+    parser.add_argument("--rst", help="also write the plan's short tables into this folder")
     arguments = parser.parse_args()
 
     try:
@@ -591,7 +602,11 @@ def main():
                          ["Item", *LEVELS]))
 
         if arguments.rst:
-            Path(arguments.rst).write_text(plan_table(counts) + "\n")
+            folder = Path(arguments.rst)
+            folder.mkdir(parents=True, exist_ok=True)
+            stages, area = plan_tables(counts, cells)
+            (folder / "cells_by_stage.rst").write_text(stages + "\n")
+            (folder / "cell_area.rst").write_text(area + "\n")
     except CheckError as error:
         print(f"FAIL cell count: {error}")
         return 1

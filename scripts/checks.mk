@@ -101,10 +101,10 @@ ring-pin-table:
 	python3 scripts/ring_pins.py $(RING_LEF) --table doc/integration.rst --source build/handoff/llc_slice/llc_slice.lef
 
 # Cells of every level by stage and kind, from the flow's netlists and DEFs.
-# CELLS_TABLE=FILE also writes the plan's short table.
+# CELLS_TABLES=DIR also writes the plan's short tables there.
 .PHONY: report-cells check-cell-count-faults
 report-cells:
-	python3 scripts/cell_count.py $(if $(CELLS_TABLE),--rst $(CELLS_TABLE))
+	python3 scripts/cell_count.py $(if $(CELLS_TABLES),--rst $(CELLS_TABLES))
 
 # The cell count on a small made-up build, whole and with each fault
 check-cell-count-faults:

@@ -126,15 +126,16 @@ CASES = [
     (missing_stage, r"FAIL cell count: llc_ctrl: no 4_cts\.def in "),
     (garbled_component, r"FAIL cell count: .*/llc_bank/base/5_route\.def:\d+: cannot read component '- hold1"),
     (stray_net_line, r"FAIL cell count: .*/llc_slice/base/6_final\.def:\d+: cannot read 'M2 \( 1 2 \)'"),
-    (short_header, r"FAIL cell count: .*/llc_slice/base/3_place\.def:\d+: COMPONENTS holds 9 statements, its header 8"),
+    (short_header, r"FAIL cell count: .*/llc_slice/base/3_place\.def:\d+: COMPONENTS holds 9 statements, "
+                   r"its header 8"),
     (netlist_process, r"FAIL cell count: .*/llc_bank/base/1_2_yosys\.v:\d+: cannot read 'always @ \("),
     (stale_stage, r"FAIL cell count: .*/llc_ctrl/base/3_place\.def is older than 1_2_yosys\.v"),
 ]
 
 
-def count(root):
-    result = subprocess.run([sys.executable, str(PROJECT / "scripts" / "cell_count.py"), "--build", str(root)],
-                            capture_output=True, text=True)
+def count(root, *options):
+    result = subprocess.run([sys.executable, str(PROJECT / "scripts" / "cell_count.py"), "--build", str(root),
+                             *options], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -145,9 +146,11 @@ def main():
         # slice counts four banks
         root = Path(folder) / "whole"
         make_build(root)
-        status, output = count(root)
+        status, output = count(root, "--rst", str(root / "tables"))
         expected = r"^slice\s+12\s+18\s+18\s+18\s+18$"
-        if status == 0 and re.search(expected, output, re.M) and re.search(r"^slice, tap cells\s+6\s", output, re.M):
+        table = root / "tables" / "cells_by_stage.rst"
+        if (status == 0 and re.search(expected, output, re.M) and re.search(r"^slice, tap cells\s+6\s", output, re.M)
+                and table.exists() and re.search(r"^slice\s+12\s+18\s+18\s+18\s+6$", table.read_text(), re.M)):
             passed += 1
             print("ok    whole build")
         else:
