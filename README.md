@@ -99,7 +99,7 @@ registers then carry chain data.
 |---|---|
 | `rtl/` | the SystemVerilog of every level, one module per file |
 | `tb/`, `model/` | the self-checking slice testbench, its reference model, the macro models, and the Murphi protocol models |
-| `doc/` | the interface specification, the implementation plan, port budgets, the design review and the protocol models' results |
+| `doc/` | the interface specification, the implementation plan, port budgets, the integration notes, the design review and the protocol models' results |
 | `flow/` | constraints by level and mode, and the floorplan, grid, pin, scan, clock and repair scripts of each level |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `signoff/` | the sign-off configurations, the specification's limits and the pending list |
@@ -118,6 +118,7 @@ runs the protocol models.
 | `.ci/run` | the landing checks: lock, design, bench, coverage and mutants at every level, the bank through placement with the flow's own checks, equivalence, floorplan targets, both partitions to their views, early sign-off of every level, the own checks on bad inputs, and the routed partitions' scan shift, port register skew and BIST-session drop; it ends with a pass and fail count |
 | `make handoff-llc_bank handoff-llc_ctrl` | the partitions from RTL to GDS, netlist, LEF and Liberty views in `build/NAME/final/` |
 | `make gds-llc_slice` | the top on the partitions' views, with their GDS merged |
+| `make handoff` | every level's views for chip integration in `build/handoff/NAME/` (GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, each mode's SDC, scan chains), the ring pin check and a manifest (`doc/integration.rst`) |
 | `make signoff` | every level rebuilt and signed off whole, then flat timing and the own scripts |
 | `make flat-timing` | flat timing of every level's routed netlist and parasitics, in each mode at SS and FF |
 | `make model` | the two Murphi models (outside CI) |
