@@ -261,7 +261,7 @@ def main():
             bumps = PROJECT / "flow" / "llc_slice" / "bumps.tcl"
             if not bumps.exists():
                 raise CheckError(f"no bump plan {bumps}")
-            environment.update(IR_BUMPS=str(bumps), IR_BUMP_LAYER="M9", IR_BUMP_STRAP="1.6", IR_IDEAL_LAYER="M6")
+            environment.update(IR_BUMPS=str(bumps), IR_BUMP_LAYER="M9", IR_BUMP_STRAP="1.6")
         if not shutil.which("openroad"):
             raise CheckError("no openroad on the PATH")
     except CheckError as error:
@@ -272,7 +272,7 @@ def main():
     print(f"{level}: {layout}, typical Liberty at {VOLTS} V, clk at {PERIOD_PS} ps, "
           f"{len({row[1] for row in rows})} instances with powers of their own")
     print("sheet resistance, ohm a square: " + ", ".join(f"{layer} {ohms:.3f}" for layer, ohms in sheets.items())
-          + ("; M6 ideal" if level == "llc_slice" else ""))
+          ))
 
     log = work / "session_ir.log"
     start = time.time()

@@ -31,17 +31,6 @@ foreach name {V1 V2 V3 V4 V5 V6 V7 V8} {
   }
 }
 
-# The solver lumps a partition's whole current into one node on its M6
-# pins, so at the top we make M6 nearly ideal to let the current spread over
-# all of the partition's pin shapes, as it does in silicon. The pins' own
-# drop is in each partition's analysis. The solver takes one resistance a
-# layer, so this holds for the whole of M6. The top has no M6 wires, only
-# the landing pads of its via stacks, where less than half a micron of
-# spreading between V5 and V6 is lost. Zero would stop the solver.
-if {[info exists ::env(IR_IDEAL_LAYER)]} {
-  set layer [$tech findLayer $::env(IR_IDEAL_LAYER)]
-  set_layer_rc -layer $::env(IR_IDEAL_LAYER) -resistance [expr {0.001 / 1000.0 / ([$layer getWidth] / double($micron))}]
-}
 foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT} && [$layer getResistance] > 0} {
     puts "Resistance [$layer getName] [format %.4g [$layer getResistance]]"
