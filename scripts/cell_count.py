@@ -452,6 +452,10 @@ def findings(stage, netlist, cells):
     tied = {(cells[layout.components[inst][0]]["subclass"], load)
             for inst in ties for net in netlist.outputs.get(inst, []) for load, _ in netlist.loads[net]}
     found["tie cells beyond one of each kind for each cell they tie"] = len(ties) - len(tied)
+    found["registers with a tied data input and no asynchronous set or reset"] = len({
+        load for inst in ties for net in netlist.outputs.get(inst, []) for load, pin in netlist.loads[net]
+        if pin == "D" and netlist.inner(load) and "CLK" in cells[layout.components[load][0]]["pins"]
+        and not {"SETN", "RESETN"} & set(cells[layout.components[load][0]]["pins"])})
     found["buffers whose output reaches no cell or port"] = sum(1 for inst in buffers if not sinks[inst])
     found["buffers on a tied net"] = sum(1 for inst in buffers if sources[inst]
                                          and names.get(sources[inst][0]) == "tie cells")
