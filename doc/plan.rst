@@ -25,24 +25,77 @@ control partition  ``llc_ctrl``   ``u_ctrl``                   20,000        1 `
                                                                              4 ``fakeregfile_32x46``
 ================== ============== ============================ ============= ===========================
 
-The three levels were planned at about 119,000 cells and 77 macros. The first synthesis at the
-slow corner, and the first placement with scan flops, repair buffers and the clock tree's place
-left for later, gave these counts:
+The three levels were planned at about 119,000 cells and 77 macros. We count logic cells with
+the tie cells among them, and leave out the tap, filler and decap cells, the macros and the
+partitions. The slice counts four banks. ``make report-cells`` reads the counts from each level's
+synthesized netlist and stage DEFs, and also splits the layout's growth by kind and its buffers by
+bus. The layout of commit c88b24e for the partitions and of commit ad154c6 for the top gives the
+table below. It is to be refreshed from the final sign-off run.
 
-================== ============= ======================= ===========================
-Level              Planned       First synthesis          Placed, without taps
-================== ============= ======================= ===========================
-``llc_bank``       22,000 each   18,997 (3,691 flops)     21,876
-``llc_ctrl``       20,000        12,799 (3,048 flops)     14,223
-``llc_slice`` own  11,000        9,343 (4,472 flops)      15,290 (on stand-in views)
-all levels         119,000       98,130                   116,917
-================== ============= ======================= ===========================
+================= =========== ======= ========== ======= =========
+Level             Synthesized Placed  Clock tree Final   Tap cells
+================= =========== ======= ========== ======= =========
+``llc_bank`` each 18,441      21,849  22,271     22,645  7,080
+``llc_ctrl``      12,716      14,264  14,445     14,535  977
+``llc_slice``     9,337       19,474  20,619     23,917  20,200
+slice             95,817      121,134 124,148    129,032 49,497
+================= =========== ======= ========== ======= =========
+
+Synthesis gives 95,817 cells, 19% under the plan, and the routed slice holds 129,032, 8% over it.
+A bank ends 3% over its estimate and control 27% under it, because control's queues and tracker
+came out narrower than planned. The top's estimate of 11,000 left out the buffers that its 565 um
+die needs on every bus that crosses it, so its 9,337 synthesized cells became 23,917. These are
+the top's port buffers, repeaters and hold buffers by bus:
+
+==================================== ============ ========= ============ ======
+Bus                                  Port buffers Repeaters Hold buffers All
+==================================== ============ ========= ============ ======
+write data                           290          2,982     2,721        5,993
+response                             287          2,096     89           2,472
+ring                                 575          600       844          2,019
+request and command                  82           693       594          1,369
+scan                                 140          565       325          1,030
+BIST, query, register port, status,  119          1,075     140          1,334
+reset
+all                                  1,493        8,011     4,713        14,217
+==================================== ============ ========= ============ ======
+
+The clock tree adds 260 cells, the scan enable trees and chain ends 158 and the timing repair's
+rebuilt logic 46. Of the synthesized cells 107 go, among them all 17 tie cells, and the repair of
+tie fanout places 6 new ones.
+
+Some cells do nothing for the function:
+
+* Control ties each of the 46 write mask bits of its four ``fakeregfile_32x46`` macros high through
+  a tie cell of its own, 184 in all, because the floorplan's repair of tie fanout gives every tied
+  pin its own cell. One cell a macro would do, 180 fewer. The top's reset synchronizers have 2
+  such cells too.
+* In control, 93 inverters and buffers on the old ``scan_en`` net drive nothing. Timing-driven
+  global placement buffered that net, and the chain stitching (``flow/common/scan_chains.tcl``)
+  moves every SE pin to the port's net but removes only the emptied BUF cells, not inverters or the
+  buffers ahead of them.
+* Two repeaters in series less than 5 um apart, the first driving the second alone, do the work of
+  one cell: 61 such pairs in a bank, 4 in control and 160 at the top. Nearly all begin with an
+  inverter that the repairs placed.
+* Registers with a tied data input and no asynchronous set or reset, 3 in a bank and 5 in control,
+  stay because synthesis keeps every register for the sign-off register check. The planned size
+  below leaves them in.
+
+The figures support a planned size of about 128,300 cells: 22,580 a bank, 14,260 for control and
+23,760 for the top. Two settings cost more cells, and how many of them could go needs a new layout
+run. The hold repair keeps 10 ps beyond the checks (``HOLD_SLACK_MARGIN``). After global routing
+the top's repair had every endpoint at 9.7 ps or more with 1,395 of its 3,153 hold buffers, so the
+other 1,758 bought the last 0.3 ps. In a bank the same repair placed 181 of its 376 after every
+endpoint had 9.4 ps. The port budgets give every input a minimum delay of 0 at the mean clock
+arrival, and 3,113 of the top's hold buffers stand behind an input port, 1,584 of them on the write
+data and byte enables alone. A hold share in the budgets, such as the sending register's
+clock-to-output delay at FF, would take most of those away.
 
 The number of ways is the parameter that moves size most, and 12 to 16 are accepted after trial
-synthesis. We keep 16 (``WAYS`` in ``llc_pkg``): the synthesized slice is 18% under the plan and
-the placed slice 2% under it, so any smaller value would move it further from the planned size,
-and 16 ways give the full 256 KB. Control is the level furthest under its estimate, because its
-queues and tracker came out narrower than planned; it is neither padded nor cut.
+synthesis. We keep 16 (``WAYS`` in ``llc_pkg``), which give the full 256 KB. The synthesized
+slice is under the plan, and most of the layout's growth lies in the top's buffers on buses whose
+width the ways do not set, so fewer ways would cost capacity without removing it. Control is
+neither padded nor cut.
 
 The RTL is frozen as of commit b3d474c: nothing under ``rtl/`` has changed since, and the first
 whole sign-off runs of every level and the final benches ran on it. A later RTL change needs a
@@ -327,6 +380,20 @@ bank              16 x 16.72 x 84.0, 2 x 33.25 x    25,584      2,750        52,
                   46.8
 control           8.36 x 28.0, 4 x 6.08 x 16.8      643         2,500        6,044 at 52%  6,300
 ================= ================================= =========== ============ ============= ========
+
+The layout of commit c88b24e for the partitions and of commit ad154c6 for the top averages more
+area a cell than we assumed. The table is to be refreshed from the final sign-off run.
+
+============= =========== =============== =============
+Level         Final cells Cell area (um2) Average (um2)
+============= =========== =============== =============
+``llc_bank``  22,645      3,213           0.142
+``llc_ctrl``  14,535      2,254           0.155
+``llc_slice`` 23,917      3,357           0.140
+============= =========== =============== =============
+
+The bank's cells take 3,213 um2 against the 2,750 um2 assumed, and its rows are 54.6% full against
+the planned 54%. Control's take 2,254 um2 against 2,500 um2.
 
 The bank's height follows from its macros. Four data macros of 84 um stacked make 336 um, a tag
 macro adds 46.8 um and the command entry about 20 um, which is 403 um. The width is then 52,470 /
