@@ -316,9 +316,9 @@ chains 0 to 73 pass through the partitions and list their flops as ``u_bank0/...
 partitions' own files. The test team's description of the chains and the memory test is in
 `Memory test and scan <test.rst>`_.
 
-On the databases of ad154c6 and c88b24e the whole target took 2 minutes 35 seconds with
-``HANDOFF_LAYOUTS=`` and four threads. A second call only checks the ring pins and writes the
-manifest again, in 6 seconds.
+On the databases of ad154c6 and c88b24e the whole target took 2 minutes 13 seconds to
+2 minutes 35 seconds in three runs with ``HANDOFF_LAYOUTS=`` and four threads, and wrote 770 MB.
+A second call only checks the ring pins and writes the manifest again, in 6 seconds.
 
 Ring pin table
 --------------
