@@ -184,7 +184,8 @@ comes on top. The figures so far are:
      - control's whole sign-off run at c88b24e
    * - drop in the top's grid, own check
      - 1.30% (9.08 mV) on VDD, 0.76% (5.29 mV) on VSS
-     - ``make check-session-ir-llc_slice`` at the workload's 432 mW
+     - ``make check-session-ir-llc_slice`` at ad154c6 and the workload's 432 mW, with the
+       partitions' M6 pins taken as ideal
    * - drop in the top's grid, sign-off
      - [open]
      - the next whole sign-off run of the top
