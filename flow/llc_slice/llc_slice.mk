@@ -63,7 +63,8 @@ clean-llc_slice:
 # Flat timing
 # Every level from its routed netlist and extracted parasitics, in each
 # mode at both corners, with the libraries of the standard cells and of the
-# partitions' macros. It fails on a negative slack.
+# partitions' macros. It fails on a negative slack. FLAT_REPORTS names
+# another folder for the reports.
 FLAT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLAT_MACROS = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46
 flat_libraries = $(foreach vt,R L SL,$(wildcard $(FLAT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)) \
@@ -72,9 +73,23 @@ FLAT_LEFS = $(FLAT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(FLAT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(FLAT_MACROS),$(FLAT_PLATFORM)/lef/$(macro).lef)
 
-.PHONY: flat-timing
+FLAT_REPORTS ?= $(PROJECT_DIR)/build/flat_timing
+flat_inputs = SLOW_LIBRARIES="$(call flat_libraries,SS)" FAST_LIBRARIES="$(call flat_libraries,FF)" FLAT_LEFS="$(FLAT_LEFS)"
+
+.PHONY: flat-timing flat-ports
 flat-timing:
-	mkdir -p $(PROJECT_DIR)/build/flat_timing
-	cd $(PROJECT_DIR) && SLOW_LIBRARIES="$(call flat_libraries,SS)" FAST_LIBRARIES="$(call flat_libraries,FF)" \
-	  FLAT_LEFS="$(FLAT_LEFS)" THREADS=$(THREADS) FLAT_REPORTS=$(PROJECT_DIR)/build/flat_timing \
+	mkdir -p $(FLAT_REPORTS)
+	cd $(PROJECT_DIR) && $(flat_inputs) THREADS=$(THREADS) FLAT_REPORTS=$(FLAT_REPORTS) \
 	  $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS) scripts/flat_timing.tcl
+
+# The same sessions timed at the pins of every partition instance, for the
+# budget check. Each writes a table of arrival and required times and a
+# report of the worst setup path through each pin.
+flat-ports:
+	mkdir -p $(FLAT_REPORTS)/ports
+	cd $(PROJECT_DIR) && for mode in func mbist shift; do for corner in slow fast; do \
+	  $(flat_inputs) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_PORTS=$(FLAT_REPORTS)/ports/$${mode}_$$corner.tsv FLAT_PATHS=$(FLAT_REPORTS)/ports/$${mode}_$${corner}_paths.rpt \
+	  $(LAYOUT_EXE) -exit -no_init -no_splash -threads $(THREADS) scripts/flat_ports.tcl \
+	  > $(FLAT_REPORTS)/ports/$${mode}_$$corner.log 2>&1 || { echo "see $(FLAT_REPORTS)/ports/$${mode}_$$corner.log"; exit 1; }; \
+	done; done
