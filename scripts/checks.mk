@@ -9,6 +9,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 .PHONY: check-session-ir check-session-ir-faults check-port-skew check-scan-shift-routed
 .PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
 .PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
+.PHONY: check-budgets
 .PHONY: check-ring-pins check-ring-pins-faults ring-pin-table
 .PHONY: check-bist-netlist check-bist-netlist-faults test-tables check-test-tables
 
@@ -73,6 +74,11 @@ test-tables:
 
 check-test-tables:
 	python3 scripts/bist_scan_tables.py --check
+
+# Port budgets of the partitions against the flat timing at their pins, from
+# make flat-timing and make flat-ports in FLAT_REPORTS
+check-budgets:
+	python3 scripts/check_budgets.py --reports $(FLAT_REPORTS)
 
 # No unknown control output of the slice RTL after reset
 check-xcheck:
