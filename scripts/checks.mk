@@ -9,7 +9,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 .PHONY: check-session-ir check-session-ir-faults check-port-skew check-scan-shift-routed
 .PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
 .PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
-.PHONY: check-budgets
+.PHONY: check-budgets check-budgets-faults
 .PHONY: check-ring-pins check-ring-pins-faults ring-pin-table
 .PHONY: check-bist-netlist check-bist-netlist-faults test-tables check-test-tables
 
@@ -79,6 +79,11 @@ check-test-tables:
 # make flat-timing and make flat-ports in FLAT_REPORTS
 check-budgets:
 	python3 scripts/check_budgets.py --reports $(FLAT_REPORTS)
+
+# The same on a bank constraints copy with the command bus budget cut, apart
+# from check-faults because only routed levels give flat timing
+check-budgets-faults:
+	python3 tests/checks/faults.py --budgets $(FLAT_REPORTS)
 
 # No unknown control output of the slice RTL after reset
 check-xcheck:

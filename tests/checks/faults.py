@@ -144,6 +144,14 @@ def moved_ring_pin(lef):
     return lef.replace(match.group(0), moved)
 
 
+def tighter_budget(sdc):
+    # The command bus given 600 ps outside the bank, less than the flat timing uses at SS
+    line = "input_budget [get_ports cmd_*] 811"
+    if line not in sdc:
+        raise SystemExit("no command bus budget in the bank's constraints")
+    return sdc.replace(line, "input_budget [get_ports cmd_*] 600")
+
+
 def judge(checks, real):
     passed = failed = 0
     for name, command, message in checks:
@@ -212,9 +220,29 @@ def ring_main(lef):
     return judge(checks, {"ring pins": real_output})
 
 
+def budgets_main(reports):
+    # The flat timing needs every level routed, so the budget case runs on its own target, and
+    # keeps its copy beside the reports it reads.
+    work = Path(reports) / "faults"
+    work.mkdir(parents=True, exist_ok=True)
+    command = ["python3", "scripts/check_budgets.py", "--reports", reports]
+    status, real_output = run(command)
+    if status not in (0, 1):
+        print(f"the budget check could not judge the flat timing in {reports}:\n{real_output}")
+        return 1
+    spoiled = work / "tighter_budget.sdc"
+    spoiled.write_text(tighter_budget((PROJECT / "flow" / "constraints" / "llc_bank.sdc").read_text()))
+    checks = [("budgets: command bus budget under the flat timing", command + ["--sdc", f"llc_bank={spoiled}"],
+               r"FAIL llc_bank inputs cmd_\*: func slow uses [\d.]+ ps at u_bank\d/cmd_\S+, "
+               r"more than the input delay of 600 ps")]
+    return judge(checks, {"budgets": real_output})
+
+
 def main():
     if sys.argv[1:] == ["--top"]:
         return top_main()
+    if sys.argv[1:2] == ["--budgets"] and len(sys.argv) == 3:
+        return budgets_main(sys.argv[2])
     if sys.argv[1:2] == ["--ring"] and len(sys.argv) == 3:
         return ring_main(sys.argv[2])
     if sys.argv[1:] == ["--bist"]:
