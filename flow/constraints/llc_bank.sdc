@@ -95,7 +95,9 @@ input_budget [get_ports cmd_*] 811
 output_budget [get_ports sts_*] 761
 
 # Responses, to the top return register
-output_budget [get_ports bresp_*] 711
+# The four-way select and the hold buffers before that register take 764 ps
+# in the flat run at SS, more than the 711 ps first planned.
+output_budget [get_ports bresp_*] 790
 
 # Write bus, from the top write buffer
 input_budget [get_ports wbus_*] 811
@@ -107,3 +109,6 @@ output_budget [get_ports bist_fail*] 711
 # Scan chains, to and from the top scan ports
 input_budget [get_ports scan_in*] 600
 output_budget [get_ports scan_out*] 600
+# A top scan input reaches a chain's first flop up to 3 ps ahead of the
+# bank's mean clock arrival, so the bank holds its scan inputs with margin.
+set_input_delay {*}$core -min -25 [get_ports scan_in*]
