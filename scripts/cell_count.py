@@ -244,8 +244,7 @@ class Layout:
 # Kinds
 
 def lef_cells(build):
-    """The kit's cell views, with the second word of their class, and the
-    partitions' and macros' views"""
+    """The kit's cell views, and the partitions' and macros' views"""
     platform = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "lef"
     paths = sorted(platform.glob("asap7sc7p5t_*.lef")) + sorted(platform.glob("fake*.lef"))
     if not any(path.name.startswith("asap7sc7p5t_28_R") for path in paths):
@@ -254,26 +253,14 @@ def lef_cells(build):
     for path in paths:
         if not path.exists():
             raise CheckError(f"no LEF {path}")
-
-    cells = read_lef(paths)
-    for path in paths:
-        master = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.replace(";", " ").split()
-                if words[:1] == ["MACRO"]:
-                    master = words[1]
-                elif words[:1] == ["CLASS"] and master:
-                    cells[master]["subclass"] = words[2] if len(words) > 2 else ""
-                    master = None
-    return cells
+    return read_lef(paths)
 
 
 def classify(name, master, cells, synthesized):
     if master not in cells:
         raise CheckError(f"no view of cell {master} ({name})")
     kind = cells[master]["class"]
-    subclass = cells[master].get("subclass", "")
+    subclass = cells[master]["subclass"]
     if kind == "BLOCK":
         return "block"
     if kind == "ENDCAP" or subclass == "WELLTAP":
@@ -382,8 +369,9 @@ def nearest_group(netlist, sinks, source, depth=6):
     behind = {source[0]} if source and netlist.inner(source[0]) else set()
     seen = ahead | behind
     for _ in range(depth):
-        reached = [load for inst in ahead for net in netlist.outputs.get(inst, []) for load in netlist.loads[net]]
-        drivers = [netlist.driver[net] for inst in behind for net in netlist.inputs.get(inst, [])
+        reached = [load for inst in sorted(ahead) for net in netlist.outputs.get(inst, [])
+                   for load in netlist.loads[net]]
+        drivers = [netlist.driver[net] for inst in sorted(behind) for net in netlist.inputs.get(inst, [])
                    if net in netlist.driver]
         group = bus_group(labels(netlist, reached)) or bus_group(labels(netlist, drivers))
         if group:

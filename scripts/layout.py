@@ -95,7 +95,7 @@ def cell_lefs(settings):
 
 
 def read_lef(paths):
-    """Size, class and pins (direction, use, shapes) of every macro"""
+    """Size, class with its subclass, and pins (direction, use, shapes) of every macro"""
     cells = {}
     for path in paths:
         cell = pin = None
@@ -107,7 +107,7 @@ def read_lef(paths):
                     continue
                 key = words[0]
                 if key == "MACRO":
-                    cell = {"name": words[1], "size": None, "class": "", "pins": {}}
+                    cell = {"name": words[1], "size": None, "class": "", "subclass": "", "pins": {}}
                     cells[words[1]] = cell
                 elif cell is None:
                     continue
@@ -119,6 +119,7 @@ def read_lef(paths):
                     cell["size"] = (float(words[1]), float(words[3]))
                 elif key == "CLASS" and pin is None:
                     cell["class"] = words[1]
+                    cell["subclass"] = words[2] if len(words) > 2 else ""
                 elif key == "PIN":
                     pin = {"name": words[1], "direction": "", "use": "SIGNAL", "rects": []}
                     cell["pins"][words[1]] = pin
