@@ -124,3 +124,14 @@ report-cells:
 # The cell count on a small made-up build, whole and with each fault
 check-cell-count-faults:
 	python3 tests/checks/cell_count_faults.py
+
+# Pictures of the routed levels from their DEFs, supply wires left out: the
+# README's small one of the slice and larger ones of every level
+FIGURES = doc/figures
+picture = klayout -zz -r scripts/layout_picture.py -rd level=$(1) -rd png=$(FIGURES)/$(2) -rd width=$(3)
+.PHONY: layout-pictures
+layout-pictures:
+	$(call picture,llc_slice,slice_layout.png,900)
+	$(call picture,llc_slice,slice_layout_large.png,2400)
+	$(call picture,llc_bank,bank_layout.png,1400)
+	$(call picture,llc_ctrl,control_layout.png,1600)
