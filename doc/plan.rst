@@ -363,8 +363,29 @@ register paths run between the north band and control through the channel betwee
 and ``u_bank2``, and the BIST buses reach each bank's north edge along the north band. Bank ports
 face the south band, except the BIST and scan ports on the north edge.
 
+.. figure:: figures/slice_layout_large.png
+   :width: 100%
+
+   The routed slice, the layout of commit ad154c6 with the partitions of commit c88b24e. The
+   partitions are light grey, their macros blue and the areas of standard cells sand. The top's
+   signal wires run on M2 (grey), M3 (orange), M4 (red), M5 (green), M6 (blue) and M7 (violet),
+   and the supply wires are left out. ``make layout-pictures`` draws it from the levels' DEFs.
+
 In a bank the data macros stand in four columns of four, pins facing the logic between each pair
 of columns, and the tag macros sit near the south edge beside the command entry.
+
+.. figure:: figures/bank_layout.png
+   :width: 70%
+
+   The routed bank of commit c88b24e, its cells and macros beside its signal wires, in the colors
+   of the slice's picture.
+
+.. figure:: figures/control_layout.png
+   :width: 100%
+
+   The routed control partition of commit c88b24e, its cells and macros above its signal wires.
+   The tall macro at the west end is ``u_rf_lpt``, and the four others are ``u_rf_rht0`` to
+   ``u_rf_rht3`` from west to east.
 
 Sizes
 ~~~~~
