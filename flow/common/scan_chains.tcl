@@ -214,7 +214,7 @@ proc stitch_chains {indexes chains} {
   # tree is built here: a buffer for each 24 flops in chain order, then one
   # for each 8 buffers, until 8 or fewer hang on the port's own buffer.
   # Placement may have buffered the net already, so every SE pin goes back
-  # to the port first and the old buffers go.
+  # to the port first and the old buffers and inverters go.
   set enable_net [port_net [$block findBTerm scan_en]]
   set pins {}
   foreach chain $chains {
@@ -232,7 +232,7 @@ proc stitch_chains {indexes chains} {
     set removed 0
     foreach inst [$block getInsts] {
       set output [$inst findITerm Y]
-      if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      if {$output eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         continue
       }
       set net [$output getNet]
