@@ -57,8 +57,8 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=g_macro[5].u_sram",
-      "+test=mbist_fault +sram_fault=u_macro",
+      "+test=mbist_fault +sram_fault=g_macro[5].u_sram +fault_macros=data5",
+      "+test=mbist_fault +sram_fault=u_macro +fault_macros=all",
       "+test=replace",
       "+test=hazards",
       "+test=core_reset",
