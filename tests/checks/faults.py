@@ -152,6 +152,28 @@ def tighter_budget(sdc):
     return sdc.replace(line, "input_budget [get_ports cmd_*] 600")
 
 
+def bench(plusargs):
+    # The simulation target fails through make, which exits 2, so a failed
+    # run is taken as the check's own exit 1.
+    return ["sh", "-c", "make --no-print-directory -s -f tools/checks.mk simulation SIM_FILES=tb/llc_tb.f "
+            f"SIM_TOP=llc_tb SIM_PLUSARGS=\"{plusargs}\" || exit 1"]
+
+
+# The bench expects the fail bits of +fault_macros alone. Listing data
+# macro 6 while the models plant the fault in data macro 5 must fail the run.
+FAULT_RUN = "+test=mbist_fault '+sram_fault=g_macro[5].u_sram'"
+BENCH_CHECK = ("bench: fault listed off the planted macro", bench(f"{FAULT_RUN} +fault_macros=data6"),
+               r"BIST fail bit 5 is 1, expected 0")
+
+
+def bench_main():
+    status, output = run(bench(f"{FAULT_RUN} +fault_macros=data5"))
+    if status != 0 or not output.rstrip().count("BENCH PASS"):
+        print(f"the real fault run of the bench did not pass:\n{output[-1500:]}")
+        return 1
+    return judge([BENCH_CHECK], {"bench": output})
+
+
 def judge(checks, real):
     passed = failed = 0
     for name, command, message in checks:
@@ -241,6 +263,8 @@ def budgets_main(reports):
 def main():
     if sys.argv[1:] == ["--top"]:
         return top_main()
+    if sys.argv[1:] == ["--bench"]:
+        return bench_main()
     if sys.argv[1:2] == ["--budgets"] and len(sys.argv) == 3:
         return budgets_main(sys.argv[2])
     if sys.argv[1:2] == ["--ring"] and len(sys.argv) == 3:
@@ -277,6 +301,7 @@ def main():
          r"FAIL llc_bank: SLVT share of the layout"),
         ("xcheck: reset skipped", ["scripts/xcheck.sh", "SKIP_RESET=1"],
          r"xcheck: req_credit unknown at cycle"),
+        BENCH_CHECK,
     ]
 
     # The scan shift writes the netlist that its fault is cut from.
@@ -329,6 +354,7 @@ def main():
         "floorplan": run(floorplan[:-1])[1],
         "targets": run(["python3", "scripts/check_targets.py", LEVEL])[1],
         "xcheck": run(["scripts/xcheck.sh"])[1],
+        "bench": run(bench(f"{FAULT_RUN} +fault_macros=data5"))[1],
         "scan shift": output,
         "scan shift routed": routed_output,
         "session drop": drop_output,
