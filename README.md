@@ -88,10 +88,8 @@ not only inside the partitions, and its fault case runs apart from the landing c
 runs without the clock-control rule, so the `clk` and `cfg_clk` crossings are not proved there;
 one core reset synchronizer serves the whole die; the DRC deck runs on the windows that the
 sign-off command draws, not on the whole die; the cell count after repair is 8% over the
-planned 119,000; the bench works out a planted fault's fail bits with the same name-matching
-rule that the macro models use to plant it, so a fault in that rule would not show; and the bench
-judges no output during scan shift and for the two clock edges after it, since the port
-registers then carry chain data.
+planned 119,000; and the bench judges no output during scan shift and for the two clock edges
+after it, since the port registers then carry chain data.
 
 ## Layout of the repository
 
