@@ -1,19 +1,84 @@
 # Whole sign-off of every level from a clean checkout, then the project's own scripts
+#
+# The partitions are built and signed off side by side, and the top is laid
+# out while they are judged. The top's run reads their reports for the
+# levels check, so it comes last. Every step's wall time goes to
+# build/signoff_steps.txt.
 
-.PHONY: signoff signoff-llc_bank signoff-llc_ctrl signoff-llc_slice signoff-own
+.PHONY: signoff signoff-partitions signoff-levels signoff-own signoff-own-partitions signoff-own-top
+.PHONY: signoff-llc_bank signoff-llc_ctrl signoff-llc_slice
 
-signoff: signoff-llc_bank signoff-llc_ctrl signoff-llc_slice signoff-own
+SIGNOFF_STEPS = $(PROJECT_DIR)/build/signoff_steps.txt
 
-# One whole run at a time: each takes most of the machine's memory
+# A step: its name, then its command. Its time and exit status are logged.
+timed_step = ( start=$$(date +%s); $(2); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(SIGNOFF_STEPS); exit $$status )
+
+signoff: signoff-own
+
+# Both partitions to their views, one make each: the flow's own make must
+# not run its goals in parallel
+signoff-partitions:
+	mkdir -p $(dir $(SIGNOFF_STEPS))
+	echo "commit $$(git rev-parse --short HEAD) started $$(date -u +%FT%TZ)" >> $(SIGNOFF_STEPS)
+	$(MAKE) handoff-llc_bank > build/signoff_handoff-llc_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) handoff-llc_ctrl > build/signoff_handoff-llc_ctrl.log 2>&1 & ctrl=$$!; \
+	start=$$(date +%s); wait $$bank; bank_status=$$?; wait $$ctrl; ctrl_status=$$?; \
+	echo "layout-partitions $$(( $$(date +%s) - start )) s exit $$bank_status $$ctrl_status" | tee -a $(SIGNOFF_STEPS); \
+	[ $$bank_status -eq 0 ] && [ $$ctrl_status -eq 0 ]
+
+# The partitions' whole runs beside the top's layout
+signoff-levels: signoff-partitions
+	$(call timed_step,signoff-llc_bank,signoff run signoff/llc_bank.toml -j 4 --record > build/signoff_llc_bank.log 2>&1) & bank=$$!; \
+	$(call timed_step,signoff-llc_ctrl,signoff run signoff/llc_ctrl.toml -j 4 --record > build/signoff_llc_ctrl.log 2>&1) & ctrl=$$!; \
+	$(call timed_step,layout-llc_slice,$(MAKE) gds-llc_slice THREADS=6 > build/signoff_gds-llc_slice.log 2>&1) & top=$$!; \
+	wait $$bank; bank_status=$$?; wait $$ctrl; ctrl_status=$$?; wait $$top; top_status=$$?; \
+	tail -n 1 build/signoff_llc_bank.log build/signoff_llc_ctrl.log; \
+	[ $$top_status -eq 0 ]
+	$(call timed_step,signoff-own-partitions,$(MAKE) -k signoff-own-partitions > build/signoff_own_partitions.log 2>&1) & own=$$!; \
+	$(call timed_step,signoff-llc_slice,signoff run signoff/llc_slice.toml -j 10 --record > build/signoff_llc_slice.log 2>&1); \
+	wait $$own; tail -n 1 build/signoff_llc_bank.log build/signoff_llc_ctrl.log build/signoff_llc_slice.log
+
+# One level alone
 signoff-llc_bank: handoff-llc_bank
-	signoff run signoff/llc_bank.toml -j 4
+	signoff run signoff/llc_bank.toml -j 4 --record
 
-signoff-llc_ctrl: handoff-llc_ctrl signoff-llc_bank
-	signoff run signoff/llc_ctrl.toml -j 4
+signoff-llc_ctrl: handoff-llc_ctrl
+	signoff run signoff/llc_ctrl.toml -j 4 --record
 
-signoff-llc_slice: gds-llc_slice signoff-llc_ctrl
-	signoff run signoff/llc_slice.toml -j 4
+signoff-llc_slice: gds-llc_slice
+	signoff run signoff/llc_slice.toml -j 10 --record
 
-signoff-own: signoff-llc_slice
-	$(MAKE) -k flat-timing check-floorplan check-floorplan-llc_slice check-scan-shift check-scan-shift-routed \
-	  check-port-skew check-session-ir check-xcheck check-targets check-faults
+# The own scripts. Those of a partition alone run beside the top's sign-off;
+# the rest read the top's layout or the partitions' sign-off reports.
+OWN_PARTITION_CHECKS = $(foreach level,llc_bank llc_ctrl,check-scan-shift-routed-$(level) check-port-skew-$(level) \
+	check-session-ir-$(level) check-floorplan-$(level))
+OWN_TOP_CHECKS = flat-timing flat-ports check-budgets check-floorplan-llc_slice check-scan-shift-routed-llc_slice \
+	check-port-skew-llc_slice check-session-ir-llc_slice check-targets check-xcheck check-faults check-bist-netlist \
+	check-test-tables handoff check-ring-pins report-cells check-budgets-faults check-ring-pins-faults \
+	check-bist-netlist-faults
+
+# The top's drop check would run the partitions' own again
+OWN_SKIP = -o check-session-ir-llc_bank -o check-session-ir-llc_ctrl
+
+signoff-own-partitions:
+	failed=""; \
+	for check in $(OWN_PARTITION_CHECKS); do \
+	  $(call timed_step,$$check,$(MAKE) $$check > build/signoff_$$check.log 2>&1) || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+# The top's drop fault case takes half an hour alone, so it runs beside the rest.
+signoff-own: signoff-levels
+	failed=""; \
+	$(call timed_step,check-session-ir-faults,$(MAKE) check-session-ir-faults > build/signoff_check-session-ir-faults.log 2>&1) & faults=$$!; \
+	for check in $(OWN_TOP_CHECKS); do \
+	  $(call timed_step,$$check,$(MAKE) $(OWN_SKIP) $$check > build/signoff_$$check.log 2>&1) || failed="$$failed $$check"; \
+	done; \
+	wait $$faults || failed="$$failed check-session-ir-faults"; \
+	grep -q "^signoff-own-partitions .* exit 0" $(SIGNOFF_STEPS) || failed="$$failed signoff-own-partitions"; \
+	for level in llc_bank llc_ctrl llc_slice; do \
+	  tail -n 1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-$$level"; \
+	done; \
+	cat $(SIGNOFF_STEPS); \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
