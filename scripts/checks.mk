@@ -4,7 +4,7 @@ CHECK_LEVELS = llc_bank llc_ctrl llc_slice
 PARTITIONS = llc_bank llc_ctrl
 TARGET_LEVELS ?= $(PARTITIONS)
 
-.PHONY: check-floorplan check-scan-shift check-xcheck check-targets check-faults
+.PHONY: check-floorplan check-scan-shift check-xcheck check-targets check-faults check-faults-placed
 .PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-scan-shift-,$(CHECK_LEVELS))
 .PHONY: check-session-ir check-session-ir-faults check-port-skew check-scan-shift-routed
 .PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
@@ -100,6 +100,11 @@ check-targets:
 # Every check above on a bad copy of its input, where it must fail
 check-faults:
 	python3 tests/checks/faults.py
+
+# The same but for the cases that read a routed level, for the landing
+# checks, which place the bank alone
+check-faults-placed:
+	python3 tests/checks/faults.py --placed
 
 # Ring pins of the slice's abstract: each ring_in bit on the west edge at the
 # height and on the layer of its ring_out bit on the east edge

@@ -271,6 +271,10 @@ def main():
         return ring_main(sys.argv[2])
     if sys.argv[1:] == ["--bist"]:
         return bist_main()
+    placed_only = sys.argv[1:] == ["--placed"]
+    if sys.argv[1:] and not placed_only:
+        print(f"unknown arguments: {' '.join(sys.argv[1:])}")
+        return 2
     WORK.mkdir(parents=True, exist_ok=True)
     try:
         placed = placed_def(LEVEL)
@@ -315,6 +319,20 @@ def main():
                     write("cut_scan_net.v", cut_scan_net(netlist.read_text(), chains))],
                    r"scan shift: chain 5 of \d+ flops"))
 
+    # The real inputs, so that no message comes from a fault of their own
+    real = {
+        "floorplan": run(floorplan[:-1])[1],
+        "targets": run(["python3", "scripts/check_targets.py", LEVEL])[1],
+        "xcheck": run(["scripts/xcheck.sh"])[1],
+        "bench": run(bench(f"{FAULT_RUN} +fault_macros=data5"))[1],
+        "scan shift": output,
+    }
+
+    # The landing checks place the bank and route nothing, so --placed
+    # stops before the cases that read a routed level.
+    if placed_only:
+        return judge(checks, real)
+
     # The routed netlist of the same level, with the chain file handed off with it
     status, routed_output = run(["python3", "scripts/scan_shift.py", LEVEL, "--routed"])
     routed = final_dir(LEVEL) / "final.v"
@@ -349,18 +367,11 @@ def main():
                     write("delayed_clock.v", delayed_clock((final_dir(SMALL) / "final.v").read_text(), register))],
                    rf"FAIL slow clk: \d+ of \d+ port registers more than .* such as {re.escape(register)}"))
 
-    # The real inputs, so that no message comes from a fault of their own
-    real = {
-        "floorplan": run(floorplan[:-1])[1],
-        "targets": run(["python3", "scripts/check_targets.py", LEVEL])[1],
-        "xcheck": run(["scripts/xcheck.sh"])[1],
-        "bench": run(bench(f"{FAULT_RUN} +fault_macros=data5"))[1],
-        "scan shift": output,
+    real.update({
         "scan shift routed": routed_output,
         "session drop": drop_output,
         "port skew": skew_output,
-    }
-
+    })
     return judge(checks, real)
 
 
