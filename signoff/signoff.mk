@@ -35,8 +35,11 @@ signoff-levels: signoff-partitions
 	wait $$bank; bank_status=$$?; wait $$ctrl; ctrl_status=$$?; wait $$top; top_status=$$?; \
 	tail -n 1 build/signoff_llc_bank.log build/signoff_llc_ctrl.log; \
 	[ $$top_status -eq 0 ]
-	$(call timed_step,signoff-own-partitions,$(MAKE) -k signoff-own-partitions > build/signoff_own_partitions.log 2>&1) & own=$$!; \
-	$(call timed_step,signoff-llc_slice,signoff run signoff/llc_slice.toml -j 10 --record > build/signoff_llc_slice.log 2>&1); \
+	( $(call timed_step,signoff-own-partitions,$(MAKE) -k signoff-own-partitions > build/signoff_own_partitions.log 2>&1); \
+	  $(call timed_step,check-session-ir-llc_slice,$(MAKE) $(OWN_SKIP) check-session-ir-llc_slice > build/signoff_check-session-ir-llc_slice.log 2>&1) & \
+	  $(call timed_step,check-session-ir-faults,$(MAKE) check-session-ir-faults > build/signoff_check-session-ir-faults.log 2>&1) & \
+	  wait ) & own=$$!; \
+	$(call timed_step,signoff-llc_slice,signoff run signoff/llc_slice.toml -j 8 --record > build/signoff_llc_slice.log 2>&1); \
 	wait $$own; tail -n 1 build/signoff_llc_bank.log build/signoff_llc_ctrl.log build/signoff_llc_slice.log
 
 # One level alone
@@ -47,14 +50,16 @@ signoff-llc_ctrl: handoff-llc_ctrl
 	signoff run signoff/llc_ctrl.toml -j 4 --record
 
 signoff-llc_slice: gds-llc_slice
-	signoff run signoff/llc_slice.toml -j 10 --record
+	signoff run signoff/llc_slice.toml -j 8 --record
 
-# The own scripts. Those of a partition alone run beside the top's sign-off;
-# the rest read the top's layout or the partitions' sign-off reports.
+# The own scripts. Those of a partition alone run beside the top's sign-off,
+# and so does the top's drop in each BIST session, with its fault case, once
+# the partitions' own session figures exist. The rest read the top's
+# sign-off parasitics or come after it.
 OWN_PARTITION_CHECKS = $(foreach level,llc_bank llc_ctrl,check-scan-shift-routed-$(level) check-port-skew-$(level) \
 	check-session-ir-$(level) check-floorplan-$(level))
 OWN_TOP_CHECKS = flat-timing flat-ports check-budgets check-floorplan-llc_slice check-scan-shift-routed-llc_slice \
-	check-port-skew-llc_slice check-session-ir-llc_slice check-targets check-xcheck check-faults check-bist-netlist \
+	check-port-skew-llc_slice check-targets check-xcheck check-faults check-bist-netlist \
 	check-test-tables handoff check-ring-pins report-cells check-budgets-faults check-ring-pins-faults \
 	check-bist-netlist-faults
 
@@ -68,15 +73,14 @@ signoff-own-partitions:
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
 
-# The top's drop fault case takes half an hour alone, so it runs beside the rest.
 signoff-own: signoff-levels
 	failed=""; \
-	$(call timed_step,check-session-ir-faults,$(MAKE) check-session-ir-faults > build/signoff_check-session-ir-faults.log 2>&1) & faults=$$!; \
 	for check in $(OWN_TOP_CHECKS); do \
 	  $(call timed_step,$$check,$(MAKE) $(OWN_SKIP) $$check > build/signoff_$$check.log 2>&1) || failed="$$failed $$check"; \
 	done; \
-	wait $$faults || failed="$$failed check-session-ir-faults"; \
-	grep -q "^signoff-own-partitions .* exit 0" $(SIGNOFF_STEPS) || failed="$$failed signoff-own-partitions"; \
+	for step in signoff-own-partitions check-session-ir-llc_slice check-session-ir-faults; do \
+	  grep -q "^$$step .* exit 0" $(SIGNOFF_STEPS) || failed="$$failed $$step"; \
+	done; \
 	for level in llc_bank llc_ctrl llc_slice; do \
 	  tail -n 1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-$$level"; \
 	done; \
