@@ -271,8 +271,7 @@ def main():
     (work / "powers.txt").write_text("".join(f"{s} {{{name}}} {watts:.6e}\n" for s, name, watts, _ in rows))
     print(f"{level}: {layout}, typical Liberty at {VOLTS} V, clk at {PERIOD_PS} ps, "
           f"{len({row[1] for row in rows})} instances with powers of their own")
-    print("sheet resistance, ohm a square: " + ", ".join(f"{layer} {ohms:.3f}" for layer, ohms in sheets.items())
-          ))
+    print("sheet resistance, ohm a square: " + ", ".join(f"{layer} {ohms:.3f}" for layer, ohms in sheets.items()))
 
     log = work / "session_ir.log"
     start = time.time()
