@@ -21,7 +21,8 @@ flow_make = $(MAKE) --no-print-directory \
 
 # A partition goes from RTL to its handoff in build/NAME/final: the
 # netlists, DEF, GDS, scan chain order, abstract and timing views.
-# handoff-NAME takes them from the finished database, and eco-NAME repairs
+# handoff-NAME takes them from the finished database, or from its timing
+# ECO where the level sets NAME_HANDOFF_STAGE = 7_eco, and eco-NAME repairs
 # that database and takes them from the repair.
 define partition
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) handoff-$(1) eco-$(1) clean-$(1)
@@ -44,7 +45,8 @@ gds-$(1): route-$(1)
 	$$(call flow_make,$(1)) final-report final-gds finish-views
 
 handoff-$(1): gds-$(1)
-	$$(call flow_make,$(1)) handoff-files
+	$$(call flow_make,$(1)) $$(if $$(filter 7_eco,$$($(1)_HANDOFF_STAGE)),eco) handoff-files \
+	  HANDOFF_STAGE=$$(or $$($(1)_HANDOFF_STAGE),6_final)
 
 eco-$(1): gds-$(1)
 	$$(call flow_make,$(1)) eco handoff-files HANDOFF_STAGE=7_eco
