@@ -242,21 +242,21 @@ mode's timing, which sign-off meets at SS, TT and FF and flat timing at SS and F
 project's own, and a planted fault holds bit 0 of row 5 at 1. The BIST's reach for real SRAM
 defects is that of March C- with solid backgrounds, not something that this run can show.
 
-On the routed netlists of commit ad154c6, with the bench of commit e181a13 and 4 threads,
-every run passed and the whole target took 42 s:
+On the routed netlists of the make signoff run at b6c443a, with the bench of that commit and 4
+threads, every run passed and the whole target took 32 s:
 
 ===========  =====================  ===================================================  ======
 Run          Planted fault          Figures                                              Time
 ===========  =====================  ===================================================  ======
-workload     none                   32.00 bytes a cycle, hit latency 9 cycles            13.6 s
-mbist        none                   ``MBIST_CYCLES`` 10,931, no fail bit                 8.2 s
-mbist_fault  ``g_macro[5].u_sram``  ``MBIST_CYCLES`` 10,931, fail bits 5, 23, 41 and 59  9.0 s
-mbist_fault  ``u_macro``            ``MBIST_CYCLES`` 10,931, all 77 fail bits            6.6 s
+workload     none                   32.00 bytes a cycle, hit latency 9 cycles            12.3 s
+mbist        none                   ``MBIST_CYCLES`` 10,931, no fail bit                 5.6 s
+mbist_fault  ``g_macro[5].u_sram``  ``MBIST_CYCLES`` 10,931, fail bits 5, 23, 41 and 59  5.3 s
+mbist_fault  ``u_macro``            ``MBIST_CYCLES`` 10,931, all 77 fail bits            5.1 s
 ===========  =====================  ===================================================  ======
 
 ``make check-bist-netlist-faults`` shows that the check fails on a bad netlist. It ties the
 bank's ``bist_fail[6]`` output high in a copy of the routed bank, as a collar stuck at fail
-would read, and runs the check on it (1 min 41 s with the run on the real netlists). The
+would read, and runs the check on it (1 min 15 s with the run on the real netlists). The
 check then fails on the structure (result bits 6, 24,
 42 and 60 no longer trace to a macro) and on every BIST run. The ``mbist`` run reads fail bits
 6, 24, 42 and 60 where none is expected, and the ``workload`` run finds ``mbist_fail`` set
@@ -277,7 +277,7 @@ own ports. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` at the top. The b
 =========  =======  ======  =====  ========  =======
 Level      Clock    Chains  Flops  Shortest  Longest
 =========  =======  ======  =====  ========  =======
-llc_bank   clk      16      3731   232       234
+llc_bank   clk      16      3731   231       234
 llc_ctrl   clk      10      3072   307       308
 llc_slice  cfg_clk  2       56     28        28
 llc_slice  clk      14      4412   315       316
@@ -319,11 +319,11 @@ simulated.
 Chains
 ~~~~~~
 
-The summary above and the table below come from the same script as the result bits. It reads
-the routed netlists and the chain files that the flow writes beside the routed databases of
-commit ad154c6 (in ``build/NAME/final/`` for the partitions, and in the flow's results folder
-for the top, which hands off no chain file). For every chain the script follows each link from
-the scan-in port through the flops in their shift order to the scan-out port, counts the
+The summary above and the table below come from the same script as the result bits. It reads the
+routed netlists and the chain files that the flow writes beside the routed databases of the make
+signoff run at b6c443a (in ``build/NAME/final/`` for the partitions, and in the flow's results
+folder for the top, which hands off no chain file). For every chain the script follows each link
+from the scan-in port through the flops in their shift order to the scan-out port, counts the
 inverters on the way, and follows every flop's clock back to a port. At the top it follows each
 partition's chain ports to the top's own. "Level ports" are the chain's ports on the level that
 holds it.
@@ -333,68 +333,68 @@ holds it.
 =========================  ========  =========  =========================  =====  =======  =======
 Top ports                  Instance  Level      Level ports                Flops  Inverts  Clock
 =========================  ========  =========  =========================  =====  =======  =======
-scan_in[0], scan_out[0]    u_bank0   llc_bank   scan_in[0], scan_out[0]    232    no       clk
+scan_in[0], scan_out[0]    u_bank0   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
 scan_in[1], scan_out[1]    u_bank0   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[2], scan_out[2]    u_bank0   llc_bank   scan_in[2], scan_out[2]    233    yes      clk
-scan_in[3], scan_out[3]    u_bank0   llc_bank   scan_in[3], scan_out[3]    234    no       clk
-scan_in[4], scan_out[4]    u_bank0   llc_bank   scan_in[4], scan_out[4]    233    yes      clk
-scan_in[5], scan_out[5]    u_bank0   llc_bank   scan_in[5], scan_out[5]    233    yes      clk
+scan_in[2], scan_out[2]    u_bank0   llc_bank   scan_in[2], scan_out[2]    234    no       clk
+scan_in[3], scan_out[3]    u_bank0   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
+scan_in[4], scan_out[4]    u_bank0   llc_bank   scan_in[4], scan_out[4]    234    no       clk
+scan_in[5], scan_out[5]    u_bank0   llc_bank   scan_in[5], scan_out[5]    232    no       clk
 scan_in[6], scan_out[6]    u_bank0   llc_bank   scan_in[6], scan_out[6]    234    no       clk
 scan_in[7], scan_out[7]    u_bank0   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[8], scan_out[8]    u_bank0   llc_bank   scan_in[8], scan_out[8]    232    no       clk
+scan_in[8], scan_out[8]    u_bank0   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
 scan_in[9], scan_out[9]    u_bank0   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[10], scan_out[10]  u_bank0   llc_bank   scan_in[10], scan_out[10]  233    yes      clk
-scan_in[11], scan_out[11]  u_bank0   llc_bank   scan_in[11], scan_out[11]  233    yes      clk
-scan_in[12], scan_out[12]  u_bank0   llc_bank   scan_in[12], scan_out[12]  234    no       clk
-scan_in[13], scan_out[13]  u_bank0   llc_bank   scan_in[13], scan_out[13]  233    yes      clk
+scan_in[10], scan_out[10]  u_bank0   llc_bank   scan_in[10], scan_out[10]  232    no       clk
+scan_in[11], scan_out[11]  u_bank0   llc_bank   scan_in[11], scan_out[11]  234    no       clk
+scan_in[12], scan_out[12]  u_bank0   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
+scan_in[13], scan_out[13]  u_bank0   llc_bank   scan_in[13], scan_out[13]  234    no       clk
 scan_in[14], scan_out[14]  u_bank0   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
 scan_in[15], scan_out[15]  u_bank0   llc_bank   scan_in[15], scan_out[15]  234    no       clk
-scan_in[16], scan_out[16]  u_bank1   llc_bank   scan_in[0], scan_out[0]    232    no       clk
+scan_in[16], scan_out[16]  u_bank1   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
 scan_in[17], scan_out[17]  u_bank1   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[18], scan_out[18]  u_bank1   llc_bank   scan_in[2], scan_out[2]    233    yes      clk
-scan_in[19], scan_out[19]  u_bank1   llc_bank   scan_in[3], scan_out[3]    234    no       clk
-scan_in[20], scan_out[20]  u_bank1   llc_bank   scan_in[4], scan_out[4]    233    yes      clk
-scan_in[21], scan_out[21]  u_bank1   llc_bank   scan_in[5], scan_out[5]    233    yes      clk
+scan_in[18], scan_out[18]  u_bank1   llc_bank   scan_in[2], scan_out[2]    234    no       clk
+scan_in[19], scan_out[19]  u_bank1   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
+scan_in[20], scan_out[20]  u_bank1   llc_bank   scan_in[4], scan_out[4]    234    no       clk
+scan_in[21], scan_out[21]  u_bank1   llc_bank   scan_in[5], scan_out[5]    232    no       clk
 scan_in[22], scan_out[22]  u_bank1   llc_bank   scan_in[6], scan_out[6]    234    no       clk
 scan_in[23], scan_out[23]  u_bank1   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[24], scan_out[24]  u_bank1   llc_bank   scan_in[8], scan_out[8]    232    no       clk
+scan_in[24], scan_out[24]  u_bank1   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
 scan_in[25], scan_out[25]  u_bank1   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[26], scan_out[26]  u_bank1   llc_bank   scan_in[10], scan_out[10]  233    yes      clk
-scan_in[27], scan_out[27]  u_bank1   llc_bank   scan_in[11], scan_out[11]  233    yes      clk
-scan_in[28], scan_out[28]  u_bank1   llc_bank   scan_in[12], scan_out[12]  234    no       clk
-scan_in[29], scan_out[29]  u_bank1   llc_bank   scan_in[13], scan_out[13]  233    yes      clk
+scan_in[26], scan_out[26]  u_bank1   llc_bank   scan_in[10], scan_out[10]  232    no       clk
+scan_in[27], scan_out[27]  u_bank1   llc_bank   scan_in[11], scan_out[11]  234    no       clk
+scan_in[28], scan_out[28]  u_bank1   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
+scan_in[29], scan_out[29]  u_bank1   llc_bank   scan_in[13], scan_out[13]  234    no       clk
 scan_in[30], scan_out[30]  u_bank1   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
 scan_in[31], scan_out[31]  u_bank1   llc_bank   scan_in[15], scan_out[15]  234    no       clk
-scan_in[32], scan_out[32]  u_bank2   llc_bank   scan_in[0], scan_out[0]    232    no       clk
+scan_in[32], scan_out[32]  u_bank2   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
 scan_in[33], scan_out[33]  u_bank2   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[34], scan_out[34]  u_bank2   llc_bank   scan_in[2], scan_out[2]    233    yes      clk
-scan_in[35], scan_out[35]  u_bank2   llc_bank   scan_in[3], scan_out[3]    234    no       clk
-scan_in[36], scan_out[36]  u_bank2   llc_bank   scan_in[4], scan_out[4]    233    yes      clk
-scan_in[37], scan_out[37]  u_bank2   llc_bank   scan_in[5], scan_out[5]    233    yes      clk
+scan_in[34], scan_out[34]  u_bank2   llc_bank   scan_in[2], scan_out[2]    234    no       clk
+scan_in[35], scan_out[35]  u_bank2   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
+scan_in[36], scan_out[36]  u_bank2   llc_bank   scan_in[4], scan_out[4]    234    no       clk
+scan_in[37], scan_out[37]  u_bank2   llc_bank   scan_in[5], scan_out[5]    232    no       clk
 scan_in[38], scan_out[38]  u_bank2   llc_bank   scan_in[6], scan_out[6]    234    no       clk
 scan_in[39], scan_out[39]  u_bank2   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[40], scan_out[40]  u_bank2   llc_bank   scan_in[8], scan_out[8]    232    no       clk
+scan_in[40], scan_out[40]  u_bank2   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
 scan_in[41], scan_out[41]  u_bank2   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[42], scan_out[42]  u_bank2   llc_bank   scan_in[10], scan_out[10]  233    yes      clk
-scan_in[43], scan_out[43]  u_bank2   llc_bank   scan_in[11], scan_out[11]  233    yes      clk
-scan_in[44], scan_out[44]  u_bank2   llc_bank   scan_in[12], scan_out[12]  234    no       clk
-scan_in[45], scan_out[45]  u_bank2   llc_bank   scan_in[13], scan_out[13]  233    yes      clk
+scan_in[42], scan_out[42]  u_bank2   llc_bank   scan_in[10], scan_out[10]  232    no       clk
+scan_in[43], scan_out[43]  u_bank2   llc_bank   scan_in[11], scan_out[11]  234    no       clk
+scan_in[44], scan_out[44]  u_bank2   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
+scan_in[45], scan_out[45]  u_bank2   llc_bank   scan_in[13], scan_out[13]  234    no       clk
 scan_in[46], scan_out[46]  u_bank2   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
 scan_in[47], scan_out[47]  u_bank2   llc_bank   scan_in[15], scan_out[15]  234    no       clk
-scan_in[48], scan_out[48]  u_bank3   llc_bank   scan_in[0], scan_out[0]    232    no       clk
+scan_in[48], scan_out[48]  u_bank3   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
 scan_in[49], scan_out[49]  u_bank3   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[50], scan_out[50]  u_bank3   llc_bank   scan_in[2], scan_out[2]    233    yes      clk
-scan_in[51], scan_out[51]  u_bank3   llc_bank   scan_in[3], scan_out[3]    234    no       clk
-scan_in[52], scan_out[52]  u_bank3   llc_bank   scan_in[4], scan_out[4]    233    yes      clk
-scan_in[53], scan_out[53]  u_bank3   llc_bank   scan_in[5], scan_out[5]    233    yes      clk
+scan_in[50], scan_out[50]  u_bank3   llc_bank   scan_in[2], scan_out[2]    234    no       clk
+scan_in[51], scan_out[51]  u_bank3   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
+scan_in[52], scan_out[52]  u_bank3   llc_bank   scan_in[4], scan_out[4]    234    no       clk
+scan_in[53], scan_out[53]  u_bank3   llc_bank   scan_in[5], scan_out[5]    232    no       clk
 scan_in[54], scan_out[54]  u_bank3   llc_bank   scan_in[6], scan_out[6]    234    no       clk
 scan_in[55], scan_out[55]  u_bank3   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[56], scan_out[56]  u_bank3   llc_bank   scan_in[8], scan_out[8]    232    no       clk
+scan_in[56], scan_out[56]  u_bank3   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
 scan_in[57], scan_out[57]  u_bank3   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[58], scan_out[58]  u_bank3   llc_bank   scan_in[10], scan_out[10]  233    yes      clk
-scan_in[59], scan_out[59]  u_bank3   llc_bank   scan_in[11], scan_out[11]  233    yes      clk
-scan_in[60], scan_out[60]  u_bank3   llc_bank   scan_in[12], scan_out[12]  234    no       clk
-scan_in[61], scan_out[61]  u_bank3   llc_bank   scan_in[13], scan_out[13]  233    yes      clk
+scan_in[58], scan_out[58]  u_bank3   llc_bank   scan_in[10], scan_out[10]  232    no       clk
+scan_in[59], scan_out[59]  u_bank3   llc_bank   scan_in[11], scan_out[11]  234    no       clk
+scan_in[60], scan_out[60]  u_bank3   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
+scan_in[61], scan_out[61]  u_bank3   llc_bank   scan_in[13], scan_out[13]  234    no       clk
 scan_in[62], scan_out[62]  u_bank3   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
 scan_in[63], scan_out[63]  u_bank3   llc_bank   scan_in[15], scan_out[15]  234    no       clk
 scan_in[64], scan_out[64]  u_ctrl    llc_ctrl   scan_in[0], scan_out[0]    307    yes      clk
