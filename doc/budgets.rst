@@ -17,7 +17,8 @@ The three add up to 1111 ps. The sending partition gets an output delay of wire 
 the receiving partition an input delay of launch plus wire. Each partition takes the 35 ps setup
 uncertainty out of its own share, while the flat path pays it once, so a path that meets both
 partition budgets has 35 ps in hand when the levels are timed together. Every delay counts from the
-mean clock arrival at the partition's registers, and every minimum delay is 0.
+mean clock arrival at the partition's registers, and every minimum delay is 0 but that of the
+banks' scan inputs (-25 ps).
 
 Wire shares
 -----------
@@ -113,8 +114,8 @@ Bank partition
    * - ``bresp_*``
      - out
      - top return register
-     - 400 ps
-     - 711 ps (0.64)
+     - 321 ps
+     - 790 ps (0.71)
    * - ``bist_fail``
      - out
      - top register block
@@ -124,14 +125,17 @@ Bank partition
      - in, out
      - top scan ports (445 ps outside the slice)
      - 511 ps
-     - 600 ps (0.54)
+     - 600 ps (0.54), minimum input delay -25 ps
 
 The bank registers the command, write and BIST buses at its south and north edges, so 300 ps is
-plenty for the port buffer and the setup. The status and response registers sit deeper, beside
-the tag compare and the data pair select, so they get more of the period. The synchronized reset
-leaves one synchronizer at the south centre for all five partitions and both bands of the top, so
-the top gets 600 ps to carry it as far as ``u_bank0`` and ``u_bank3``, and the bank keeps 511 ps
-for its own buffer tree.
+plenty for the port buffer and the setup. The status and response registers sit deeper, beside the
+tag compare and the data pair select, so they get more of the period. The responses were planned at
+400 ps like the BIST fail bits, and gave 79 ps to the top's four-way select after the first flat
+timing (below). Since then a scan input may also change up to 25 ps before the bank's mean clock
+arrival, because a bank is clocked later than the top's scan ports. The synchronized reset leaves
+one synchronizer at the south centre for all five partitions and both bands of the top, so the top
+gets 600 ps to carry it as far as ``u_bank0`` and ``u_bank3``, and the bank keeps 511 ps for its
+own buffer tree.
 
 Control partition
 -----------------
@@ -162,8 +166,8 @@ Control partition
    * - ``wbuf_lines``, ``wbuf_head_full``
      - in
      - top write buffer
-     - 761 ps
-     - 350 ps (0.32)
+     - 541 ps
+     - 570 ps (0.51)
    * - ``wbuf_pop``, ``wbuf_bank``
      - out
      - top write buffer and bank write registers
@@ -187,8 +191,8 @@ Control partition
    * - ``qry_valid``, ``qry_kind``, ``qry_addr``, ``qry_qid``
      - out
      - north query port registers
-     - 611 ps
-     - 500 ps (0.45)
+     - 491 ps
+     - 620 ps (0.56)
    * - ``qry_credit``, ``qry_rsp_valid``, ``qry_rsp``
      - in
      - north query port registers
@@ -227,12 +231,15 @@ Control partition
 
 The request port registers sit in a strip of rows under control, so the request and credit paths
 leave control most of the period for the enqueue and credit logic. The query and register paths
-cross the whole slice height, so their wire share is the largest of the control ports. The scan
-ports are the extreme case: the top has 445 ps of the period outside the slice and then about
-450 um of wire down the middle channel, so control keeps only 261 ps, which its chains spend
-between the port and the first or last flop. The top passes the registered pop and bank select
-straight on as the valid of the first write beat, so they reach the bank write registers in the
-next cycle like a command and take the same split.
+cross the whole slice height, so their wire share is the largest of the control ports. The write
+buffer state and the query outputs were planned at 350 ps and 500 ps, and control gave part of its
+share to the top after the first flat timing (below), because the top builds the state in logic and
+its route to the north band is longer than estimated. Control registers the state at once and
+drives the queries from registers. The scan ports are the extreme case: the top has 445 ps of the
+period outside the slice and then about 450 um of wire down the middle channel, so control keeps
+only 261 ps, which its chains spend between the port and the first or last flop. The top passes the
+registered pop and bank select straight on as the valid of the first write beat, so they reach the
+bank write registers in the next cycle like a command and take the same split.
 
 Modes
 -----
@@ -293,7 +300,7 @@ for every pin of every instance:
      - at most the output delay
    * - input, hold
      - earliest arrival ``- tL - (LE - tE)``
-     - at least the minimum input delay (0)
+     - at least the minimum input delay (0, or -25 ps)
    * - output, hold
      - earliest required time ``- tE - (LL - tL) - 8 ps``
      - at most minus the minimum output delay (0)
@@ -303,15 +310,15 @@ counts from the late arrival of the partition's own reference register, and the 
 mirrors that. At an output the partition's own timing takes the setup and hold uncertainty
 itself, so the flat path's own uncertainty (35 ps and 8 ps) is handed back once. The "used"
 figure is therefore the delay that the partition's constraints would need to carry the flat
-timing at that pin. For example, the command bit ``cmd_op[2]`` of ``u_bank3`` reaches its first
-cell at 1147.8 ps at SS, with ``tE`` at 166.8 ps and the bank's own late tree at
-435.3 - 192.6 = 242.6 ps, so it uses 738.4 ps of its 811 ps. It was launched in control and left
-it at 641.9 ps, so the top took 505.9 ps of its 511 ps wire share.
+timing at that pin. For example, the command bit ``cmd_entry[0]`` of ``u_bank0`` reaches its
+first cell at 1076.2 ps at SS, with ``tE`` at 153.9 ps and the bank's own late tree at
+429.3 - 178.2 = 251.1 ps, so it uses 671.1 ps of its 811 ps. It was launched in control and left
+it at 615.2 ps, so the top took 461.0 ps of its 511 ps wire share.
 
 Some effects lean the figures to the safe side. The wire between a pin and the first cell inside
-(74 um at the bank's ``bist_check``) counts outside the partition. The input figures are
+(76 um at the bank's ``bist_check``) counts outside the partition. The input figures are
 arrivals, so they get none of the clock reconvergence credit that the timer gives the whole path
-(19.8 ps on ``wbuf_head_full``), while the output figures, taken from the timer's required times,
+(25.4 ps on ``wbuf_head_full``), while the output figures, taken from the timer's required times,
 do. The driving cell that a partition's constraints put on its clock port spreads its own tree by
 about 2 ps, which is left out. Each instance is judged against the mean of its registers, because
 the budgets count from there. How far a port register stands from that mean is the subject of the
@@ -328,11 +335,11 @@ clock pin of the top's register or the top's port, to this pin, and the other wa
 
 .. Tables written by scripts/budget_tables.py, not by hand
 
-From the flat timing of the routed layouts of ad154c6 (top) and c88b24e (partitions), which read these netlists and parasitics:
+From the flat timing of the routed layouts of the make signoff run at b6c443a, which read these netlists and parasitics:
 
 * ``llc_bank``: ``build/llc_bank/final/final.v`` with ``build/signoff/llc_bank/parasitics/SS.spef`` (SS) and ``build/signoff/llc_bank/parasitics/FF.spef`` (FF)
-* ``llc_ctrl``: ``build/llc_ctrl/final/final.v`` with ``build/llc_ctrl/results/asap7/llc_ctrl/base/6_final.spef`` at both corners
-* ``llc_slice``: ``build/llc_slice/final/final.v`` with ``build/llc_slice/results/asap7/llc_slice/base/6_final.spef`` at both corners
+* ``llc_ctrl``: ``build/llc_ctrl/final/final.v`` with ``build/signoff/llc_ctrl/parasitics/SS.spef`` (SS) and ``build/signoff/llc_ctrl/parasitics/FF.spef`` (FF)
+* ``llc_slice``: ``build/llc_slice/final/final.v`` with ``build/signoff/llc_slice/parasitics/SS.spef`` (SS) and ``build/signoff/llc_slice/parasitics/FF.spef`` (FF)
 
 ``llc_bank`` in ``func``:
 
@@ -351,84 +358,84 @@ From the flat timing of the routed layouts of ad154c6 (top) and c88b24e (partiti
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 453 ps (+147 ps)
-     - 266 ps (+334 ps)
-     - ``u_bank3/rst_n``
-     - top register, 435 ps
-     - +113 ps
-     - +68 ps
+     - 500 ps (+100 ps)
+     - 301 ps (+299 ps)
+     - ``u_bank0/rst_n``
+     - top register, 483 ps
+     - +203 ps
+     - +114 ps
    * - ``cmd_*``
      - input
      - 811 ps (0.73)
-     - 738 ps (+73 ps)
-     - 368 ps (+443 ps)
-     - ``u_bank3/cmd_op[2]``
-     - ``u_ctrl``, 506 ps
-     - +132 ps
-     - +61 ps
+     - 671 ps (+140 ps)
+     - 345 ps (+466 ps)
+     - ``u_bank0/cmd_entry[0]``
+     - ``u_ctrl``, 461 ps
+     - +112 ps
+     - +49 ps
    * - ``sts_*``
      - output
      - 761 ps (0.68)
-     - 506 ps (+255 ps)
-     - 278 ps (+483 ps)
-     - ``u_bank3/sts_tag[19]``
-     - ``u_ctrl``, 238 ps
-     - +95 ps
-     - +52 ps
+     - 508 ps (+253 ps)
+     - 277 ps (+484 ps)
+     - ``u_bank3/sts_valid``
+     - ``u_ctrl``, 176 ps
+     - +98 ps
+     - +56 ps
    * - ``bresp_*``
      - output
-     - 711 ps (0.64)
-     - 764 ps (-53 ps)
-     - 438 ps (+273 ps)
-     - ``u_bank0/bresp_valid``
-     - top register, 722 ps
-     - +93 ps
-     - +50 ps
+     - 790 ps (0.71)
+     - 769 ps (+21 ps)
+     - 432 ps (+358 ps)
+     - ``u_bank0/bresp_data[135]``
+     - top register, 682 ps
+     - +122 ps
+     - +61 ps
    * - ``wbus_*``
      - input
      - 811 ps (0.73)
-     - 703 ps (+108 ps)
-     - 447 ps (+364 ps)
-     - ``u_bank3/wbus_data[235]``
-     - top register, 683 ps
-     - +112 ps
-     - +54 ps
+     - 707 ps (+104 ps)
+     - 455 ps (+356 ps)
+     - ``u_bank3/wbus_data[145]``
+     - top register, 706 ps
+     - +105 ps
+     - +49 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 583 ps (+228 ps)
-     - 300 ps (+511 ps)
-     - ``u_bank0/bist_addr[6]``
-     - top register, 550 ps
+     - 637 ps (+174 ps)
+     - 325 ps (+486 ps)
+     - ``u_bank3/bist_clear``
+     - top register, 593 ps
+     - +140 ps
      - +89 ps
-     - +50 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 471 ps (+240 ps)
-     - 238 ps (+473 ps)
-     - ``u_bank0/bist_fail[10]``
-     - top register, 393 ps
-     - +104 ps
-     - +45 ps
+     - 444 ps (+267 ps)
+     - 220 ps (+491 ps)
+     - ``u_bank3/bist_fail[12]``
+     - top register, 390 ps
+     - +61 ps
+     - +14 ps
    * - ``scan_in*``
      - input
      - 600 ps (0.54)
-     - 579 ps (+21 ps)
-     - 519 ps (+81 ps)
+     - 560 ps (+40 ps)
+     - 510 ps (+90 ps)
      - ``u_bank0/scan_in[3]``
-     - top port, 97 ps
-     - -3 ps
-     - -1 ps
+     - top port, 87 ps
+     - +5 ps
+     - +15 ps
    * - ``scan_out*``
      - output
      - 600 ps (0.54)
-     - 585 ps (+15 ps)
-     - 516 ps (+84 ps)
-     - ``u_bank2/scan_out[1]``
-     - top port, 111 ps
-     - +20 ps
-     - +7 ps
+     - 582 ps (+18 ps)
+     - 519 ps (+81 ps)
+     - ``u_bank2/scan_out[2]``
+     - top port, 102 ps
+     - +23 ps
+     - +11 ps
 
 ``llc_ctrl`` in ``func``:
 
@@ -447,156 +454,156 @@ From the flat timing of the routed layouts of ad154c6 (top) and c88b24e (partiti
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 195 ps (+405 ps)
-     - 113 ps (+487 ps)
+     - 373 ps (+227 ps)
+     - 206 ps (+394 ps)
      - ``u_ctrl/rst_n``
-     - top register, 181 ps
-     - +90 ps
-     - +52 ps
+     - top register, 348 ps
+     - +242 ps
+     - +135 ps
    * - ``req_valid``, ``req_addr*``, ``req_pc*``, ``req_op*``, ``req_src*``, ``req_id*``
      - input
      - 300 ps (0.27)
-     - 238 ps (+62 ps)
-     - 113 ps (+187 ps)
-     - ``u_ctrl/req_pc[7]``
-     - top register, 223 ps
+     - 225 ps (+75 ps)
+     - 117 ps (+183 ps)
+     - ``u_ctrl/req_pc[8]``
+     - top register, 196 ps
      - +36 ps
-     - +17 ps
+     - +18 ps
    * - ``req_credit``
      - output
      - 300 ps (0.27)
-     - 118 ps (+182 ps)
-     - 57 ps (+243 ps)
+     - 110 ps (+190 ps)
+     - 48 ps (+252 ps)
      - ``u_ctrl/req_credit``
      - top register, 56 ps
-     - +57 ps
-     - +17 ps
+     - +38 ps
+     - +2 ps
    * - ``rsp_credit``
      - input
      - 300 ps (0.27)
-     - 214 ps (+86 ps)
-     - 103 ps (+197 ps)
+     - 202 ps (+98 ps)
+     - 99 ps (+201 ps)
      - ``u_ctrl/rsp_credit``
-     - top register, 204 ps
-     - +98 ps
-     - +42 ps
+     - top register, 191 ps
+     - +92 ps
+     - +40 ps
    * - ``wbuf_lines*``, ``wbuf_head_full``
      - input
-     - 350 ps (0.32)
-     - 515 ps (-165 ps)
-     - 260 ps (+90 ps)
+     - 570 ps (0.51)
+     - 618 ps (-48 ps)
+     - 306 ps (+264 ps)
      - ``u_ctrl/wbuf_head_full``
-     - top register, 505 ps
-     - +84 ps
-     - +39 ps
+     - top register, 595 ps
+     - +78 ps
+     - +45 ps
    * - ``wbuf_pop``, ``wbuf_bank*``
      - output
      - 811 ps (0.73)
-     - 658 ps (+153 ps)
-     - 317 ps (+494 ps)
+     - 518 ps (+293 ps)
+     - 295 ps (+516 ps)
      - ``u_ctrl/wbuf_pop``
-     - top register, 588 ps
-     - +73 ps
-     - +26 ps
+     - ``u_bank0``, 291 ps
+     - +99 ps
+     - +36 ps
    * - ``ready``
      - output
      - 400 ps (0.36)
-     - 258 ps (+142 ps)
-     - 126 ps (+274 ps)
+     - 338 ps (+62 ps)
+     - 160 ps (+240 ps)
      - ``u_ctrl/ready``
-     - top register, 180 ps
-     - +129 ps
-     - +55 ps
+     - top register, 305 ps
+     - +94 ps
+     - +26 ps
    * - ``cmd_*``
      - output
      - 811 ps (0.73)
-     - 755 ps (+56 ps)
-     - 394 ps (+417 ps)
-     - ``u_ctrl/cmd_addr[4]``
-     - ``u_bank0``, 506 ps
-     - +76 ps
-     - +55 ps
+     - 672 ps (+139 ps)
+     - 373 ps (+438 ps)
+     - ``u_ctrl/cmd_id[17]``
+     - ``u_bank0``, 454 ps
+     - +43 ps
+     - +27 ps
    * - ``sts_*``
      - input
      - 711 ps (0.64)
-     - 439 ps (+272 ps)
-     - 227 ps (+484 ps)
+     - 509 ps (+202 ps)
+     - 260 ps (+451 ps)
      - ``u_ctrl/sts_found[0]``
-     - ``u_bank0``, 254 ps
-     - +69 ps
-     - +39 ps
+     - ``u_bank0``, 302 ps
+     - +88 ps
+     - +50 ps
    * - ``qry_valid``, ``qry_kind*``, ``qry_addr*``, ``qry_qid*``
      - output
-     - 500 ps (0.45)
-     - 574 ps (-74 ps)
-     - 301 ps (+199 ps)
-     - ``u_ctrl/qry_addr[8]``
-     - top register, 495 ps
-     - +254 ps
-     - +131 ps
+     - 620 ps (0.56)
+     - 619 ps (+1 ps)
+     - 305 ps (+315 ps)
+     - ``u_ctrl/qry_valid``
+     - top register, 595 ps
+     - +212 ps
+     - +96 ps
    * - ``qry_credit``, ``qry_rsp_valid``, ``qry_rsp*``
      - input
      - 500 ps (0.45)
-     - 403 ps (+97 ps)
-     - 229 ps (+271 ps)
-     - ``u_ctrl/qry_credit``
-     - top register, 376 ps
-     - +207 ps
-     - +115 ps
+     - 439 ps (+61 ps)
+     - 258 ps (+242 ps)
+     - ``u_ctrl/qry_rsp_valid``
+     - top register, 379 ps
+     - +247 ps
+     - +135 ps
    * - ``err_parity``, ``err_timeout``, ``err_protocol``, ``pred_drops*``
      - output
      - 600 ps (0.54)
-     - 566 ps (+34 ps)
-     - 306 ps (+294 ps)
-     - ``u_ctrl/pred_drops[2]``
-     - top register, 490 ps
-     - +251 ps
-     - +134 ps
+     - 482 ps (+118 ps)
+     - 253 ps (+347 ps)
+     - ``u_ctrl/pred_drops[10]``
+     - top register, 438 ps
+     - +221 ps
+     - +97 ps
    * - ``err_clear``
      - input
      - 600 ps (0.54)
-     - 591 ps (+9 ps)
-     - 338 ps (+262 ps)
+     - 555 ps (+45 ps)
+     - 346 ps (+254 ps)
      - ``u_ctrl/err_clear``
-     - top register, 566 ps
-     - +424 ps
-     - +245 ps
+     - top register, 491 ps
+     - +407 ps
+     - +259 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 696 ps (+115 ps)
-     - 413 ps (+398 ps)
-     - ``u_ctrl/bist_session[1]``
-     - top register, 671 ps
-     - +332 ps
-     - +200 ps
+     - 716 ps (+95 ps)
+     - 423 ps (+388 ps)
+     - ``u_ctrl/bist_addr[6]``
+     - top register, 651 ps
+     - +366 ps
+     - +219 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 573 ps (+138 ps)
-     - 318 ps (+393 ps)
-     - ``u_ctrl/bist_fail[0]``
-     - top register, 491 ps
-     - +301 ps
-     - +164 ps
+     - 482 ps (+229 ps)
+     - 256 ps (+455 ps)
+     - ``u_ctrl/bist_fail[3]``
+     - top register, 430 ps
+     - +220 ps
+     - +99 ps
    * - ``scan_in*``
      - input
      - 850 ps (0.77)
-     - 747 ps (+103 ps)
-     - 630 ps (+220 ps)
-     - ``u_ctrl/scan_in[1]``
-     - top port, 258 ps
-     - +132 ps
-     - +86 ps
+     - 786 ps (+64 ps)
+     - 680 ps (+170 ps)
+     - ``u_ctrl/scan_in[5]``
+     - top port, 293 ps
+     - +169 ps
+     - +114 ps
    * - ``scan_out*``
      - output
      - 850 ps (0.77)
-     - 775 ps (+75 ps)
-     - 680 ps (+170 ps)
-     - ``u_ctrl/scan_out[4]``
-     - top port, 295 ps
-     - +185 ps
-     - +121 ps
+     - 790 ps (+60 ps)
+     - 662 ps (+188 ps)
+     - ``u_ctrl/scan_out[1]``
+     - top port, 318 ps
+     - +191 ps
+     - +141 ps
 
 The least margin of each partition in every mode:
 
@@ -611,61 +618,69 @@ The least margin of each partition in every mode:
    * - ``func``
      - ``llc_bank``
      - 1111 ps
-     - setup -53 ps (``bresp_*``), hold -3 ps (``scan_in*``)
-     - setup +81 ps (``scan_in*``), hold -1 ps (``scan_in*``)
+     - setup +18 ps (``scan_out*``), hold +5 ps (``scan_in*``)
+     - setup +81 ps (``scan_out*``), hold +11 ps (``scan_out*``)
    * - ``func``
      - ``llc_ctrl``
      - 1111 ps
-     - setup -165 ps (``wbuf_lines*``), hold +36 ps (``req_valid``)
-     - setup +90 ps (``wbuf_lines*``), hold +17 ps (``req_valid``)
+     - setup -48 ps (``wbuf_lines*``), hold +36 ps (``req_valid``)
+     - setup +170 ps (``scan_in*``), hold +2 ps (``req_credit``)
    * - ``mbist``
      - ``llc_bank``
      - 1111 ps
-     - setup -53 ps (``bresp_*``), hold -3 ps (``scan_in*``)
-     - setup +81 ps (``scan_in*``), hold -1 ps (``scan_in*``)
+     - setup +18 ps (``scan_out*``), hold +5 ps (``scan_in*``)
+     - setup +81 ps (``scan_out*``), hold +11 ps (``scan_out*``)
    * - ``mbist``
      - ``llc_ctrl``
      - 1111 ps
-     - setup -165 ps (``wbuf_lines*``), hold +36 ps (``req_valid``)
-     - setup +90 ps (``wbuf_lines*``), hold +17 ps (``req_valid``)
+     - setup -48 ps (``wbuf_lines*``), hold +36 ps (``req_valid``)
+     - setup +170 ps (``scan_in*``), hold +2 ps (``req_credit``)
    * - ``shift``
      - ``llc_bank``
      - 10000 ps
-     - setup +2261 ps (``scan_out*``), hold -3 ps (``scan_in*``)
-     - setup +2327 ps (``scan_in*``), hold -1 ps (``scan_in*``)
+     - setup +2264 ps (``scan_out*``), hold +5 ps (``scan_in*``)
+     - setup +2327 ps (``scan_out*``), hold +11 ps (``scan_out*``)
    * - ``shift``
      - ``llc_ctrl``
      - 10000 ps
-     - setup +2635 ps (``wbuf_lines*``), hold +36 ps (``req_valid``)
-     - setup +2887 ps (``req_valid``), hold +17 ps (``req_valid``)
+     - setup +2775 ps (``req_valid``), hold +36 ps (``req_valid``)
+     - setup +2883 ps (``req_valid``), hold +2 ps (``req_credit``)
 
 .. End of the written tables
 
-Four groups are over their budgets, so ``make check-budgets`` fails on these layouts, although
-every flat path meets timing (the flat run's worst setup slack is 54.5 ps, inside a bank, and its
-worst hold slack 10.1 ps):
+On these layouts ``make check-budgets`` fails on one group, in ``func`` and ``mbist`` alike,
+although every flat path meets timing (the flat run's worst setup slack is 58.8 ps at SS and its
+worst hold slack 9.3 ps at FF). The write buffer state into control (``wbuf_lines``,
+``wbuf_head_full``) uses 618 ps of its 570 ps at SS. The top derives it from ``u_wbuf.head_q``
+through two OA222 gates and an AO331, and this layout spends 595 ps from that register's clock
+pin to control's pin, 90 ps more than the layout on which the 570 ps were set. Of that, the AO331
+takes 119 ps and a pair of inverters that the timing repair put ahead of it 106 ps. Control spends
+120 ps behind the pin, in its input buffer and two hold buffers, and the flat path keeps 322 ps of
+slack.
 
-* The write buffer state into control (``wbuf_lines``, ``wbuf_head_full``) uses 515 ps of 350 ps.
-  The top does not register it but derives it from ``u_wbuf.head_q`` through two OA222 gates and
-  an AO331, and spends 505 ps from that register's clock pin to control's pin. Control spends only
-  some 130 ps behind the pin, so the flat path keeps 399 ps of slack.
-* The query outputs of control use 574 ps of 500 ps. The top's repeaters to the north band's
-  ``qry_addr_q`` registers take 495 ps, near the upper end of the 350 to 511 ps wire share, which
-  leaves too little for the registers' setup and clock. The route was estimated at 135 ps on M7.
-* ``bresp_*`` of the banks use 764 ps of 711 ps. The top's part to ``u_return`` is 722 ps, with
-  the four-way select and three hold buffers of the top's repair (123 ps) on it.
-* ``scan_in*`` of the banks arrive 3 ps early for hold at SS and 1 ps at FF, at ``u_bank2``,
-  whose chain starts one buffer behind the top's ``scan_in[39]``. The top's ports may change at
-  the top's mean clock (minimum delay 0), and ``u_bank2`` is clocked 23.5 ps later than that.
+The other groups that overran before now pass. Control's query outputs use 619 ps of 620 ps, the
+banks' responses 769 ps of 790 ps, and the banks' scan inputs keep 5 ps of hold beyond their
+minimum delay of -25 ps at SS and 15 ps at FF. The query outputs are the closest of the rest, and
+``req_credit`` keeps only 2 ps of hold at FF. In ``shift`` every group passes, since the delays
+grow with the period.
 
-``err_clear`` into control is the closest of the rest, with 9 ps left at SS. The ``mbist`` mode
-gives the same figures as ``func``, and in ``shift`` only the scan hold remains, since the other
-delays grow with the period.
+The write buffer state's budget is left as it is. It must be settled between the two levels before
+the budgets are handed on, either in the top (a register on the state, or a faster gate in place
+of the inverter pair and the AO331) or by moving more of the share from control, which registers
+the state at once.
 
-Each of these must be settled between the two levels before the budgets are handed on, either by
-changing the top (a register on the write buffer state, a faster query route, the hold buffers
-moved off the response path) or by moving share from the partition, which has time to spare behind
-each of these pins. The budgets are not relaxed here to make the check pass.
+How the budgets were settled
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shares above were derived in the plan before the top existed. The first flat timing, on the
+layouts of ad154c6 (top) and c88b24e (partitions), found four groups over their budgets although
+every flat path met timing: the write buffer state used 515 ps of 350 ps, the query outputs 574 ps
+of 500 ps and the banks' responses 764 ps of 711 ps, and a bank's scan input arrived 3 ps before
+the bank's mean clock. Behind each of these pins the partition had time to spare, and the RTL is
+frozen, so the share moved to the partitions: the write buffer state input to 570 ps, the query
+outputs to 620 ps, the responses to 790 ps, and a minimum input delay of -25 ps on the banks' scan
+inputs. No uncertainty, derate or limit changed. The run record Partition budgets against the flat
+run gives the causes and the figures.
 
 Port register skew
 ------------------
@@ -675,8 +690,9 @@ register that the tree clocks early or late spends the difference out of its sha
 check-port-skew`` reads each routed netlist with its extracted parasitics and propagated clocks,
 finds every register that a port reaches directly (the first behind an input and the last before
 an output) and fails when one of them stands further from the mean than the 35 ps of setup
-uncertainty that the constraints set aside at every clock. The top is read with the partitions' timing views,
-so its figures count only its own registers. On the current layouts it gives:
+uncertainty that the constraints set aside at every clock. The top is read with the partitions'
+timing views, so its figures count only its own registers. On the layouts of the make signoff run
+at b6c443a it gives:
 
 .. list-table::
    :header-rows: 1
@@ -686,22 +702,27 @@ so its figures count only its own registers. On the current layouts it gives:
      - Insertion delay, slow and fast
      - Furthest from the mean, slow and fast
    * - ``llc_bank``
-     - 855
-     - 250.6 ps, 155.8 ps
-     - +17.5 ps, +17.8 ps
+     - 858
+     - 259.0 ps, 163.0 ps
+     - +14.3 ps, +15.5 ps
    * - ``llc_ctrl``
      - 1,054
-     - 146.0 ps, 85.3 ps
-     - -2.6 ps, -3.2 ps
+     - 143.3 ps, 84.7 ps
+     - -3.6 ps, -4.6 ps
    * - ``llc_slice``, ``clk``
-     - 1,319
-     - 433.0 ps, 270.0 ps
-     - -14.6 ps, +13.6 ps
+     - 1,318
+     - 424.8 ps, 268.8 ps
+     - +38.4 ps, +45.7 ps
    * - ``llc_slice``, ``cfg_clk``
-     - 55
-     - 64.3 ps, 36.5 ps
-     - -0.6 ps, +0.6 ps
+     - 56
+     - 68.0 ps, 38.6 ps
+     - +0.9 ps, +0.9 ps
 
-The bank's furthest register is a response register at the slow corner and the BIST address
-register at the fast one, and the top's are on ``rsp_data`` and ``qry_rsp_valid``. Each is well
-inside that 35 ps, so the budgets stand as derived.
+The partitions pass. The bank's furthest register is a BIST compare register and control's a
+credit counter, both behind ``rst_n``. The top fails at both corners. Its ring output registers
+(``u_ring.stage2_q``) are clocked up to 38.4 ps after the mean at SS and 45.7 ps at FF, and 65 of
+its 1,318 port registers at SS and 445 at FF stand more than 35 ps from the mean, all of them on
+the ring, query and scan ports. A late output register spends the excess out of the share outside
+the slice. The ring's paths across the seam are timed with the trees themselves in Chip
+integration (section Abutment) and keep their margins, but the top's tree must be balanced again
+before the budgets at these ports stand as derived.
