@@ -29,39 +29,37 @@ The three levels were planned at about 119,000 cells and 77 macros. We count log
 the tie cells among them, and leave out the tap, filler and decap cells, the macros and the
 partitions. The slice counts four banks. ``make report-cells`` reads the counts from each level's
 synthesized netlist and stage DEFs, and also splits the layout's growth by kind and its buffers by
-bus. The layout of commit c88b24e for the partitions and of commit ad154c6 for the top gives the
-table below. It is to be refreshed from the final sign-off run.
+bus. The make signoff run at b6c443a gives the table below.
 
 ================= =========== ======= ========== ======= =========
 Level             Synthesized Placed  Clock tree Final   Tap cells
 ================= =========== ======= ========== ======= =========
-``llc_bank`` each 18,441      21,849  22,271     22,645  7,080
-``llc_ctrl``      12,716      14,264  14,445     14,535  977
-``llc_slice``     9,337       19,474  20,619     23,917  20,200
-slice             95,817      121,134 124,148    129,032 49,497
+``llc_bank`` each 18,448      22,126  23,139     23,605  7,080
+``llc_ctrl``      12,712      14,173  14,394     14,529  977
+``llc_slice``     9,338       19,764  20,525     23,577  20,200
+slice             95,842      122,441 127,475    132,526 49,497
 ================= =========== ======= ========== ======= =========
 
-Synthesis gives 95,817 cells, 19% under the plan, and the routed slice holds 129,032, 8% over it.
-A bank ends 3% over its estimate and control 27% under it, because control's queues and tracker
-came out narrower than planned. The top's estimate of 11,000 left out the buffers that its 565 um
-die needs on every bus that crosses it, so its 9,337 synthesized cells became 23,917. These are
-the top's port buffers, repeaters and hold buffers by bus:
+Synthesis gives 95,842 cells, 19% under the plan, and the routed slice holds 132,526, 11% over
+it. A bank ends 7% over its estimate and control 27% under it, because control's queues and
+tracker came out narrower than planned. The top's estimate of 11,000 left out the buffers that its
+565 um die needs on every bus that crosses it, so its 9,338 synthesized cells became 23,577. These
+are the top's port buffers, repeaters and hold buffers by bus:
 
-==================================== ============ ========= ============ ======
-Bus                                  Port buffers Repeaters Hold buffers All
-==================================== ============ ========= ============ ======
-write data                           290          2,982     2,721        5,993
-response                             287          2,096     89           2,472
-ring                                 575          600       844          2,019
-request and command                  82           693       594          1,369
-scan                                 140          565       325          1,030
-BIST, query, register port, status,  119          1,075     140          1,334
-reset
-all                                  1,493        8,011     4,713        14,217
-==================================== ============ ========= ============ ======
+================================================ ============ ========= ============ ======
+Bus                                              Port buffers Repeaters Hold buffers All
+================================================ ============ ========= ============ ======
+write data                                       290          2,801     2,380        5,471
+response                                         287          2,011     117          2,415
+ring                                             575          751       773          2,099
+request and command                              82           751       528          1,361
+scan                                             140          472       292          904
+BIST, query, register port, status, reset, other 119          1,084     103          1,306
+all                                              1,493        7,870     4,193        13,556
+================================================ ============ ========= ============ ======
 
-The clock tree adds 260 cells, the scan enable trees and chain ends 158 and the timing repair's
-rebuilt logic 46. Of the synthesized cells 107 go, among them all 17 tie cells, and the repair of
+The clock tree adds 329 cells, the scan enable trees and chain ends 259 and the timing repair's
+rebuilt logic 452. Of the synthesized cells 363 go, among them all 17 tie cells, and the repair of
 tie fanout places 6 new ones.
 
 Some cells do nothing for the function:
@@ -70,26 +68,22 @@ Some cells do nothing for the function:
   a tie cell of its own, 184 in all, because the floorplan's repair of tie fanout gives every tied
   pin its own cell. One cell a macro would do, 180 fewer. The top's reset synchronizers have 2
   such cells too.
-* In control, 93 inverters and buffers on the old ``scan_en`` net drive nothing. Timing-driven
-  global placement buffered that net, and the chain stitching (``flow/common/scan_chains.tcl``)
-  moves every SE pin to the port's net but removes only the emptied BUF cells, not inverters or the
-  buffers ahead of them.
 * Two repeaters in series less than 5 um apart, the first driving the second alone, do the work of
-  one cell: 61 such pairs in a bank, 4 in control and 160 at the top. Nearly all begin with an
+  one cell: 102 such pairs in a bank, 11 in control and 379 at the top. Nearly all begin with an
   inverter that the repairs placed.
 * Registers with a tied data input and no asynchronous set or reset, 3 in a bank and 5 in control,
   stay because synthesis keeps every register for the sign-off register check. The planned size
   below leaves them in.
 
-The figures support a planned size of about 128,300 cells: 22,580 a bank, 14,260 for control and
-23,760 for the top. Two settings cost more cells, and how many of them could go needs a new layout
+The figures support a planned size of about 131,500 cells: 23,500 a bank, 14,340 for control and
+23,200 for the top. Two settings cost more cells, and how many of them could go needs a new layout
 run. The hold repair keeps 10 ps beyond the checks (``HOLD_SLACK_MARGIN``). After global routing
-the top's repair had every endpoint at 9.7 ps or more with 1,395 of its 3,153 hold buffers, so the
-other 1,758 bought the last 0.3 ps. In a bank the same repair placed 181 of its 376 after every
-endpoint had 9.4 ps. The port budgets give every input a minimum delay of 0 at the mean clock
-arrival, and 3,113 of the top's hold buffers stand behind an input port, 1,584 of them on the write
-data and byte enables alone. A hold share in the budgets, such as the sending register's
-clock-to-output delay at FF, would take most of those away.
+the top's repair had every endpoint at 2.3 ps or more with 1,151 of its 2,754 hold buffers, so the
+other 1,603 bought the last 7.7 ps. In a bank the same repair met every endpoint with 25 of its
+385 and placed the other 360 for the margin. The slice's port budgets give every input a minimum
+delay of 0 at the mean clock arrival, and 2,518 of the top's hold buffers stand behind an input
+port, 1,258 of them on the write data and byte enables alone. A hold share in the budgets, such as
+the sending register's clock-to-output delay at FF, would take most of those away.
 
 The number of ways is the parameter that moves size most, and 12 to 16 are accepted after trial
 synthesis. We keep 16 (``WAYS`` in ``llc_pkg``), which give the full 256 KB. The synthesized
@@ -366,10 +360,10 @@ face the south band, except the BIST and scan ports on the north edge.
 .. figure:: figures/slice_layout_large.png
    :width: 100%
 
-   The routed slice, the layout of commit ad154c6 with the partitions of commit c88b24e. The
-   partitions are light grey, their macros blue and the areas of standard cells sand. The top's
-   signal wires run on M2 (grey), M3 (orange), M4 (red), M5 (green), M6 (blue) and M7 (violet),
-   and the supply wires are left out. ``make layout-pictures`` draws it from the levels' DEFs.
+   The routed slice of the make signoff run at b6c443a. The partitions are light grey, their
+   macros blue and the areas of standard cells sand. The top's signal wires run on M2 (grey), M3
+   (orange), M4 (red), M5 (green), M6 (blue) and M7 (violet), and the supply wires are left out.
+   ``make layout-pictures`` draws it from the levels' DEFs.
 
 In a bank the data macros stand in four columns of four, pins facing the logic between each pair
 of columns, and the tag macros sit near the south edge beside the command entry.
@@ -377,15 +371,15 @@ of columns, and the tag macros sit near the south edge beside the command entry.
 .. figure:: figures/bank_layout.png
    :width: 70%
 
-   The routed bank of commit c88b24e, its cells and macros beside its signal wires, in the colors
-   of the slice's picture.
+   The routed bank of the make signoff run at b6c443a, its cells and macros beside its signal
+   wires, in the colors of the slice's picture.
 
 .. figure:: figures/control_layout.png
    :width: 100%
 
-   The routed control partition of commit c88b24e, its cells and macros above its signal wires.
-   The tall macro at the west end is ``u_rf_lpt``, and the four others are ``u_rf_rht0`` to
-   ``u_rf_rht3`` from west to east.
+   The routed control partition of the make signoff run at b6c443a, its cells and macros above its
+   signal wires. The tall macro at the west end is ``u_rf_lpt``, and the four others are
+   ``u_rf_rht0`` to ``u_rf_rht3`` from west to east.
 
 Sizes
 ~~~~~
@@ -402,19 +396,18 @@ bank              16 x 16.72 x 84.0, 2 x 33.25 x    25,584      2,750        52,
 control           8.36 x 28.0, 4 x 6.08 x 16.8      643         2,500        6,044 at 52%  6,300
 ================= ================================= =========== ============ ============= ========
 
-The layout of commit c88b24e for the partitions and of commit ad154c6 for the top averages more
-area a cell than we assumed. The table is to be refreshed from the final sign-off run.
+In the make signoff run at b6c443a a cell takes more area on average than we assumed:
 
 ============= =========== =============== =============
 Level         Final cells Cell area (um2) Average (um2)
 ============= =========== =============== =============
-``llc_bank``  22,645      3,213           0.142
-``llc_ctrl``  14,535      2,254           0.155
-``llc_slice`` 23,917      3,357           0.140
+``llc_bank``  23,605      3,278           0.139
+``llc_ctrl``  14,529      2,249           0.155
+``llc_slice`` 23,577      3,375           0.143
 ============= =========== =============== =============
 
-The bank's cells take 3,213 um2 against the 2,750 um2 assumed, and its rows are 54.6% full against
-the planned 54%. Control's take 2,254 um2 against 2,500 um2.
+The bank's cells take 3,278 um2 against the 2,750 um2 assumed, and its rows are 54.7% full against
+the planned 54%. Control's take 2,249 um2 against 2,500 um2.
 
 The bank's height follows from its macros. Four data macros of 84 um stacked make 336 um, a tag
 macro adds 46.8 um and the command entry about 20 um, which is 403 um. The width is then 52,470 /
@@ -515,15 +508,16 @@ Power grid
 ----------
 
 The partitions build their grids on M1 to M6 with their supply pins on M6. The top builds its
-grid on M8 and M9, with via stacks down to the partitions' M6 pins, and its power comes from bump
-locations at a 50 um pitch for each rail, about 11 x 10 = 110 per rail over the die. The static
-drop limit of 3% is split as 1% inside a partition and 2% in the top grid (7 mV and 14 mV of the
-nominal 0.7 V), because the drops of the two levels add.
+grid on M7 to M9, with a finer M7 grid over each partition that lands on the partition's M6
+pins, and its power comes from bump locations at a 50 um pitch for each rail, about 11 x 10 =
+110 per rail over the die. The static drop limit of 3% is split as 1% inside a partition and 2%
+in the top grid (7 mV and 14 mV of the nominal 0.7 V), because the drops of the two levels add.
 
 The macros draw 64 x 2.5 + 8 x 2.0 + 5 x 0.8 = 180 mW when all are taken as active at once, which
 bounds both the functional and the mbist modes. We assume the logic draws about as much until the
-workload run measures it, so about 0.5 A flows in each rail, or about 5 mA per bump. Each BIST
-session's active set is also checked on its own.
+workload run measures it, so about 0.5 A flows in each rail, or about 5 mA per bump. In the
+make signoff run at b6c443a the top's sign-off measured 436 mW at the workload, so 0.62 A flows in
+each rail and 5.7 mA a bump on average. Each BIST session's active set is also checked on its own.
 
 BIST sessions
 ~~~~~~~~~~~~~
@@ -533,40 +527,38 @@ and the top once more at the workload's power. In a session, the session's macro
 figures above, every other macro its leakage from its timing view (0.13 mW), and the logic the
 timer's vectorless power at the typical corner with the 1.111 ns clock. The top takes each
 partition's whole power in that session from the partition's own analysis. In the workload
-case each partition draws the power of its own sign-off run (97.4 mW for a bank and 34.3 mW for
+case each partition draws the power of its own sign-off run (97.4 mW for a bank and 34.4 mW for
 control), and the top's own logic its vectorless power in functional mode. The top is fed at the
 bumps and a partition over its M6 pins. Every metal has the sheet resistance of the platform's
 extraction rules (0.56 ohm a square on M1, 0.38 on M6, 0.34 on M8 and 0.36 on M9), and every cut
 the resistance of the platform's RC settings (17.2 ohm on V1 down to 6.3 ohm on V8).
 
-The solver puts a partition's whole current into one node of its M6 pins near the partition's
-centre. A fraction of a micron of a 0.288 um pin then carries all of control's 49 mA to the
-nearest M7 strap, and the sign-off command's drop check of the top reads 52.9 mV there. In silicon
-the partition draws its current over all of its pins, and the drop along them is already in the
-partition's own analysis. The top's analyses therefore take the M6 pins as part of the
-partitions and make M6 nearly ideal (0.001 ohm a square). The solver sets one resistance for a
-whole layer, so this holds outside the partitions as well, but the top has no M6 wires of its
-own there. Only the landing pads of its via stacks lie on M6, and they lose less than half a
-micron of spreading between V5 and V6. This analysis stands in for the sign-off command's drop
-check of the top. On the current layouts it gives:
+The solver draws a partition's whole current from the points of its M6 pins above the
+partition's centre, in this analysis and in the sign-off command's drop check of the top alike.
+Control's 49 mA then leaves a few of its 0.288 um pins, so over every partition the top lands M7
+straps 2.16 um apart on each rail on all of the M6 pins, and no point of a pin is more than about a
+micron from a via. The run record Top static drop gives the grids that were tried. Every layer
+keeps its own sheet resistance. In the make signoff run at b6c443a the analysis gives:
 
 ========== ========= ======== ============= ============= ========
 Level      Case      Power    Worst on VDD  Worst on VSS  Limit
 ========== ========= ======== ============= ============= ========
-llc_bank   0 to 3    27.7 mW  2.16 mV       2.30 mV       7 mV
-llc_bank   4         21.9 mW  2.16 mV       2.30 mV       7 mV
-llc_ctrl   0 to 3    16.1 mW  3.32 mV       3.07 mV       7 mV
-llc_ctrl   4         19.4 mW  3.75 mV       3.48 mV       7 mV
-llc_slice  0 to 3    135 mW   4.83 mV       4.06 mV       14 mV
-llc_slice  4         115 mW   5.59 mV       4.28 mV       14 mV
-llc_slice  workload  432 mW   9.08 mV       5.29 mV       14 mV
+llc_bank   0 to 3    28.5 mW  2.18 mV       2.33 mV       7 mV
+llc_bank   4         22.8 mW  2.18 mV       2.33 mV       7 mV
+llc_ctrl   0 to 3    16.2 mW  3.32 mV       3.07 mV       7 mV
+llc_ctrl   4         19.5 mW  3.75 mV       3.48 mV       7 mV
+llc_slice  0 to 3    139 mW   5.44 mV       5.77 mV       14 mV
+llc_slice  4         119 mW   6.54 mV       6.94 mV       14 mV
+llc_slice  workload  432 mW   11.50 mV      12.20 mV      14 mV
 ========== ========= ======== ============= ============= ========
 
 Every level keeps its share in every case. In the bank the worst point lies in the logic at the
-north edge and does not move with the session, and the running data macros see only about 1 mV.
-In control the worst point is at the first history macro. The top's worst points lie in its own
-rows in the south band below control, at (273, 5) on VDD and (352, 6) on VSS. In the workload
-case control's pins see 8.2 mV on VDD and 4.2 mV on VSS, and the banks' pins 3.8 mV at most.
+north edge and does not move with the session, and the running macros see only about 1 mV. In
+control the worst point is at the first history macro. The top's worst points lie on control's
+pins near its centre, at (282.6, 26.5) on VDD and (282.6, 26.2) on VSS, in every case, and in
+sessions 0 to 3 the banks' pins see 1.43 mV at most. The sign-off command's drop check of the top
+in the same run, at the 436 mW of its own power analysis, reads 12.3 mV (1.76%) on VDD and
+13.2 mV (1.88%) on VSS at the same points.
 
 Reviews and models
 ------------------
