@@ -77,14 +77,14 @@ uncertainty):
 ====== ============= ================
 Corner Setup margin  Hold margin
 ====== ============= ================
-SS     278.6 ps      298.2 ps
-TT     534.3 ps      203.6 ps
-FF     662.1 ps      148.4 ps
+SS     232.5 ps      316.8 ps
+TT     497.3 ps      217.4 ps
+FF     642.8 ps      158.0 ps
 ====== ============= ================
 
 A clock that reaches the eastern slice later adds to its setup margin and takes the same amount
 from its hold margin, and the other way round. The chip's tree must therefore keep the skew
-between the ``clk`` pins of two abutted slices well under 148 ps, the hold margin at FF.
+between the ``clk`` pins of two abutted slices well under 158 ps, the hold margin at FF.
 
 Clocks
 ------
@@ -100,18 +100,18 @@ variation), from every level's routed netlist and extracted parasitics:
 Corner   Top's own 4,414      Banks, 3,731     Control, 3,072   All 22,410 flops
          flops, mean          each, mean       mean             min to max
 ======== ==================== ================ ================ ====================
-SS       412.4 ps             410.3 to 435.5   435.1 ps         398.5 to 452.8 ps
-TT       312.7 ps             310.4 to 325.2   325.2 ps         302.0 to 340.1 ps
-FF       257.1 ps             254.6 to 264.0   264.3 ps         246.7 to 277.6 ps
+SS       397.9 ps             406.2 to 426.7   410.7 ps         377.0 to 440.9 ps
+TT       302.9 ps             310.6 to 322.6   308.6 ps         290.2 to 334.4 ps
+FF       249.8 ps             256.0 to 264.0   251.6 ps         240.4 to 276.1 ps
 ======== ==================== ================ ================ ====================
 
-The SRAM macros are clocked within the same span, from 387 to 478 ps at SS. The figures were
-measured on the routed top of commit ad154c6, the database of the top's whole sign-off run, with
-the partitions that were signed off at c88b24e. ``make handoff`` measures them again on every
-handoff (``llc_slice_clock.tsv``), and the ring's margins with them (``llc_slice_ring.tsv``).
+The SRAM macros are clocked within about the same span, from 383 to 450 ps at SS. The figures
+were measured on the routed databases of every level of the make signoff run at b6c443a.
+``make handoff`` measures them again on every handoff (``llc_slice_clock.tsv``), and the ring's
+margins with them (``llc_slice_ring.tsv``).
 
 ``cfg_clk`` enters on the north edge at 195.9 um and clocks only the register side of
-``llc_cfg`` with its reset synchronizer, 58 flops, 61.3 ps after the pin at SS and 34.8 ps at
+``llc_cfg`` with its reset synchronizer, 58 flops, 64.9 ps after the pin at SS and 36.8 ps at
 FF. It is asynchronous to ``clk``, and the slice crosses between the two itself, so the chip's
 tree needs no fixed relation between them.
 
@@ -154,15 +154,15 @@ VDD  20.0, 32.5             50 um    11 x 10   16 um   M9 straps under each colu
 VSS  45.0, 32.5             50 um    11 x 10   16 um   M9 straps under each column
 ==== ====================== ======== ========= ======= ==========================
 
-In the top the grid runs from the M9 straps under the bumps through M8 and M7 down to the M1
-and M2 rails, and the M7 straps land on the partitions' own M6 supply pins by via stacks. The
-slice's abstract gives each supply a pin made of its M9 straps, where the chip's bump vias land.
-The nominal supply is 0.7 V.
+In the top the grid runs from the M9 straps under the bumps through M8 and M7 down to the M1 and
+M2 rails. Over every partition a finer M7 grid, with straps 2.16 um apart on each rail, lands on
+all of the partition's own M6 supply pins by via stacks. The slice's abstract gives each supply
+a pin made of its M9 straps, where the chip's bump vias land. The nominal supply is 0.7 V.
 
 The slice takes the whole static drop limit of 3% (21 mV) for itself, from the bumps down to the
 cells: 1% inside a partition and 2% in the top's grid. Its analyses hold every bump at exactly
 0.7 V, so the drop in the chip's package, bumps and redistribution layer is the chip's own and
-comes on top. The figures so far are:
+comes on top. In the make signoff run at b6c443a the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -172,32 +172,28 @@ comes on top. The figures so far are:
      - Run
    * - power at the workload
      - 436 mW
-     - the top's whole sign-off run at ad154c6
+     - the top's sign-off
    * - mean current of a bump
      - 5.7 mA on either rail
      - from that power at 0.7 V over 110 bumps
-   * - drop inside a bank, worse rail
-     - 0.69%
-     - the bank's whole sign-off run at c88b24e
-   * - drop inside control, worse rail
-     - 0.56%
-     - control's whole sign-off run at c88b24e
-   * - drop in the top's grid, own check
-     - 1.30% (9.08 mV) on VDD, 0.76% (5.29 mV) on VSS
-     - ``make check-session-ir-llc_slice`` at ad154c6 and the workload's 432 mW, with the
-       partitions' M6 pins taken as ideal
-   * - drop in the top's grid, sign-off
-     - [open]
-     - the next whole sign-off run of the top
    * - highest current of one bump
-     - [open]
-     - the next whole sign-off run of the top
+     - 37.3 mA on VDD (bump at 270, 32.5 um), 36.6 mA on VSS (bump at 295, 32.5 um)
+     - the top's sign-off, the current out of each bump's feed points on M9
+   * - drop inside a bank, worse rail
+     - 0.64% (4.46 mV, VSS)
+     - the bank's sign-off
+   * - drop inside control, worse rail
+     - 0.56% (3.95 mV, VDD)
+     - control's sign-off
+   * - drop in the top's grid, sign-off
+     - 1.76% (12.3 mV) on VDD, 1.88% (13.2 mV) on VSS, both at control's pins near (282.6, 26.5 um)
+     - the top's sign-off (check ``ir``)
+   * - drop in the top's grid, own check
+     - 1.64% (11.50 mV) on VDD, 1.74% (12.20 mV) on VSS
+     - ``make check-session-ir-llc_slice`` at the workload's 432 mW
 
-The two figures marked [open] will be taken from the next whole sign-off run of the top
-(``signoff run signoff/llc_slice.toml``, check ``ir``). In the run at ad154c6 that check read
-7.57% on VDD, because its solver puts each partition's whole current on one point of the
-partition's narrow M6 pins. That item stands in ``signoff/pending``, and the plan's section on
-BIST sessions explains it.
+The busiest bumps are the two nearest control, at the south edge, and each carries about 6.5 times
+the mean. The other bumps carry 18 mA at most.
 
 Ports and budgets
 -----------------
@@ -317,9 +313,9 @@ chains 0 to 73 pass through the partitions and list their flops as ``u_bank0/...
 partitions' own files. The test team's description of the chains and the memory test is in
 `Memory test and scan <test.rst>`_.
 
-On the databases of ad154c6 and c88b24e the whole target took 2 minutes 13 seconds to
-2 minutes 35 seconds in three runs with ``HANDOFF_LAYOUTS=`` and four threads, and wrote 770 MB.
-A second call only checks the ring pins and writes the manifest again, in 6 seconds.
+On the databases of the make signoff run at b6c443a the whole target took 2 minutes 58 seconds
+with ``HANDOFF_LAYOUTS=`` and three threads, beside other runs, and wrote 784 MB. A second call
+only checks the ring pins and writes the manifest again, in 5 seconds.
 
 Ring pin table
 --------------
