@@ -76,7 +76,7 @@ signoff-own-partitions:
 signoff-own: signoff-levels
 	failed=""; \
 	for check in $(OWN_TOP_CHECKS); do \
-	  $(call timed_step,$$check,$(MAKE) $(OWN_SKIP) $$check > build/signoff_$$check.log 2>&1) || failed="$$failed $$check"; \
+	  $(call timed_step,$$check,$(MAKE) $(OWN_SKIP) TARGET_LEVELS="$(CHECK_LEVELS)" $$check > build/signoff_$$check.log 2>&1) || failed="$$failed $$check"; \
 	done; \
 	for step in signoff-own-partitions check-session-ir-llc_slice check-session-ir-faults; do \
 	  grep -q "^$$step .* exit 0" $(SIGNOFF_STEPS) || failed="$$failed $$step"; \
