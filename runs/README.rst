@@ -23,7 +23,14 @@ whole sign-off, final bench llc_ctrl  signed off    +44.5      0       +12.3  0 
 partial sign-off            llc_slice GDS           +84.2      0       +10.5  0                     n/a     3,357           signoff-all-levels.rst
 whole sign-off              llc_slice open (ir)     +84.2      0       +10.5  0                     0       3,357           signoff-all-levels.rst
 flat timing                 all       GDS           +54.5      0       +10.1  n/a                   n/a     n/a             signoff-all-levels.rst
+new top grid, power and ir  llc_slice GDS           +93.5      0       +8.7   13 edges              n/a     n/a             top-drop.rst
+make signoff at b6c443a     llc_bank  failed (hold) +32.9      0       -0.3   n/a                   0       3,278           signoff-final.rst
+make signoff at b6c443a     llc_ctrl  signed off    +41.7      0       +9.3   n/a                   0       2,249           signoff-final.rst
+make signoff at b6c443a     llc_slice failed levels +107.3     0       +9.0   14 edges              0       3,375           signoff-final.rst
+make signoff at b6c443a     all       flat timing   +58.8      0       +9.3   n/a                   n/a     n/a             signoff-final.rst
+bank timing ECO, whole run  llc_bank  signed off    +31.0      0       +12.7  n/a                   0       3,288           signoff-final.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route
-on it is the sign-off command's, with extracted parasitics and 5% derates.
+on it is the sign-off command's, with extracted parasitics and 5% derates, except the new top
+grid's row, which is the flow's own after routing.
