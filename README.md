@@ -19,9 +19,10 @@ pictures of the slice, a bank and control are in `doc/figures/`.
 
 ## Release 1.0
 
-Release 1.0 goes out from the routed databases of the `make signoff` run at commit b6c443a,
-with the bank's timing ECO of commit c2af6a2. **The slice is not signed off**: no single
-`make signoff` run has yet given SIGNOFF PASS at all three levels.
+Release 1.0 is the `make signoff` run at commit b6c443a: the routed databases of every level
+that it built from a fresh clone, and the views that its `make handoff` step wrote.
+**The slice is not signed off**: no single `make signoff` run has yet given SIGNOFF PASS at all
+three levels.
 
 * `llc_ctrl` gave SIGNOFF PASS (26 checks) in that run.
 * `llc_bank` gave SIGNOFF FAIL there on one hold path, -0.28 ps at FF from `scan_in[5]` to a
