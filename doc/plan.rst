@@ -566,3 +566,24 @@ Reviews and models
 The faults found in the reviews of this plan and their fixes are listed in Design review. The
 message protocol and the bank pipeline are model-checked, and Protocol models gives what the
 models check and their results.
+
+Final figures
+-------------
+
+The make signoff run at b6c443a rebuilt every level from a fresh clone and signed each off whole.
+Its figures by level, with the bank's timing ECO that followed it as a row of its own:
+
+========================= ========= ======== ======== ========= ====== ======= ===============
+Level                     Setup SS  Hold FF  Power    Drop      Cells  Util.   Verdict
+========================= ========= ======== ======== ========= ====== ======= ===============
+``llc_bank``              +32.9 ps  -0.3 ps  97.4 mW  0.64%     23,605 54.7%   FAIL (hold)
+``llc_bank``, timing ECO  +31.0 ps  +12.7 ps 97.4 mW  0.64%     23,883 54.7%   PASS
+``llc_ctrl``              +41.7 ps  +9.3 ps  34.4 mW  0.56%     14,529 53.4%   PASS
+``llc_slice``             +107.3 ps +9.0 ps  436.2 mW 1.88%     23,577 n/a     FAIL (levels)
+flat, every level         +58.8 ps  +9.3 ps  n/a      n/a       n/a    n/a     n/a
+========================= ========= ======== ======== ========= ====== ======= ===============
+
+The top's slack is timed on the partitions' views. Its one failed check is the level check,
+which reads the bank's FAIL. The ECO row comes from the bank's own whole run on its ECO, from a
+fresh build at c6aa984; its 278 hold buffers are not in the cell tables above. The run record
+has the whole account.
