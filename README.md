@@ -90,7 +90,7 @@ Open:
   (SS) and 45.7 ps (FF) from the mean clock arrival, against 35 ps;
 * in the run, the drop checks of every level and the routed fault cases did not start, because of
   a syntax error in the drop script. Mended in c6aa984, they pass on the same build, and the
-  top's fault case was mended in fa6eddf; its re-run on the run's build had not ended when this was written;
+  top's fault case was mended in fa6eddf, after which it passes on the same build;
 * the cell count is 11% over the planned 119,000. 180 tie cells on control's register-file
   write masks and about 400 repeaters in series could go, and the plan lists them.
 
