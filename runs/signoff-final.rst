@@ -69,7 +69,7 @@ Own scripts that failed
   b6c443a, left when the top's ideal M6 was taken out. After the fix (c6aa984) the checks ran on
   the same build: bank and control pass within 1%, and the top passes in every session (below).
   The top's fault case then stopped instead of failing on its bad copy, because with the finer
-  grid it removed every via onto control. It now keeps one (fa6eddf), and the case then passes on the same build.
+  grid it removed every via onto control. It now keeps one (fa6eddf), and the case then passes on the same build. All 11 cases of ``make check-faults`` then pass there.
 * ``make check-budgets``: control's write buffer state uses 617.7 ps of its 570 ps at SS, while
   the flat path has 322 ps of slack. The top's repair put two inverters ahead of its AO331 in this
   layout. The other three groups settled in runs/budgets.rst pass.

@@ -72,7 +72,7 @@ Closed:
 * the bench's expected BIST fail bits come from the interface's macro numbering, apart from the
   models' planting rule, and a disagreement between the two fails the run;
 * three of the four partition budgets that the flat run overran (`runs/budgets.rst`);
-* the landing checks in about fifteen minutes (below);
+* the landing checks in about eighteen minutes (below);
 * hand-off: `make handoff` builds every level's views, and the budgets, integration and test
   documents are in `doc/`, each with its own check, seen to fail once on a bad input;
 * the BIST, planted-fault and workload runs pass on the routed netlists of every level, flat,
@@ -103,9 +103,10 @@ clock edges after it, since the port registers then carry chain data; the flow d
 negative hold slack of its own (the bank's -3.9 ps went on to sign-off); and the BIST runs on the
 routed netlists have no delays.
 
-The landing checks (`.ci/run`) gave 19 passed and 0 failed in a clean clone at d78aeb2, in 939 s
-of wall time beside the sign-off run (6,933 s of processor time); the partitions' routing and the
-routed checks run in `make signoff`.
+The landing checks (`.ci/run`) gave 19 passed and 0 failed in a clean clone at d7006d4, in 1,079 s
+of wall time at low priority beside a sign-off run (6,363 s of processor time); the partitions'
+routing and the routed checks run in `make signoff`. On the run's build, `make check-faults` at
+fa6eddf gives 11 of 11 fault cases caught.
 
 ## Layout of the repository
 
