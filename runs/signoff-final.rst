@@ -92,3 +92,16 @@ workload     432.0      11.50     12.20
 
 Not run in this run: the lock comparison (the clone has no lock beside it, so sign-off reported
 it N/A; ``signoff run signoff/llc_slice.toml --only lock`` passes in the repository).
+
+The top on the bank's ECO
+-------------------------
+
+The top was laid out again at 4f6ebcc on the ECO'd bank and control's views of the run above,
+and signed off whole (``-j 14``, 62 minutes). ``levels`` then passed, and so did ``ir`` (1.76%
+and 1.88%), ``drc`` and ``lvs``, but two checks failed::
+
+    FAIL  slack       hold/func/FF: -0.002515 ns, ring_in_data[53] to u_ring.stage1_q[53]$_SDFF_PP0_/D
+    FAIL  electrical  slew/func/SS: worst load_slew18222/A 0.3281 ns (at most 0.32)
+
+Both are the top's own, on its new layout, and neither was repaired here: the top hands off no
+timing ECO yet. Setup was +108.9 ps.
