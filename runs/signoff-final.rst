@@ -97,7 +97,7 @@ The top on the bank's ECO
 -------------------------
 
 The top was laid out again at 4f6ebcc on the ECO'd bank and control's views of the run above,
-and signed off whole (``-j 14``, 62 minutes). ``levels`` then passed, and so did ``ir`` (1.76%
+and signed off whole (``-j 14``, 58 minutes). ``levels`` then passed, and so did ``ir`` (1.76%
 and 1.88%), ``drc`` and ``lvs``, but two checks failed::
 
     FAIL  slack       hold/func/FF: -0.002515 ns, ring_in_data[53] to u_ring.stage1_q[53]$_SDFF_PP0_/D
