@@ -5,7 +5,7 @@
 # levels check, so it comes last. Every step's wall time goes to
 # build/signoff_steps.txt.
 
-.PHONY: signoff signoff-partitions signoff-levels signoff-own signoff-own-partitions signoff-own-top
+.PHONY: signoff signoff-partitions signoff-levels signoff-own signoff-own-partitions
 .PHONY: signoff-llc_bank signoff-llc_ctrl signoff-llc_slice
 
 SIGNOFF_STEPS = $(PROJECT_DIR)/build/signoff_steps.txt
@@ -15,6 +15,11 @@ timed_step = ( start=$$(date +%s); $(2); status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(SIGNOFF_STEPS); exit $$status )
 
 signoff: signoff-own
+
+# Each level's whole run, the same alone and in signoff
+SIGNOFF_RUN_llc_bank = signoff run signoff/llc_bank.toml -j 4 --record
+SIGNOFF_RUN_llc_ctrl = signoff run signoff/llc_ctrl.toml -j 4 --record
+SIGNOFF_RUN_llc_slice = signoff run signoff/llc_slice.toml -j 8 --record
 
 # Both partitions to their views, one make each: the flow's own make must
 # not run its goals in parallel
@@ -29,28 +34,28 @@ signoff-partitions:
 
 # The partitions' whole runs beside the top's layout
 signoff-levels: signoff-partitions
-	$(call timed_step,signoff-llc_bank,signoff run signoff/llc_bank.toml -j 4 --record > build/signoff_llc_bank.log 2>&1) & bank=$$!; \
-	$(call timed_step,signoff-llc_ctrl,signoff run signoff/llc_ctrl.toml -j 4 --record > build/signoff_llc_ctrl.log 2>&1) & ctrl=$$!; \
+	$(call timed_step,signoff-llc_bank,$(SIGNOFF_RUN_llc_bank) > build/signoff_llc_bank.log 2>&1) & bank=$$!; \
+	$(call timed_step,signoff-llc_ctrl,$(SIGNOFF_RUN_llc_ctrl) > build/signoff_llc_ctrl.log 2>&1) & ctrl=$$!; \
 	$(call timed_step,layout-llc_slice,$(MAKE) gds-llc_slice THREADS=6 > build/signoff_gds-llc_slice.log 2>&1) & top=$$!; \
-	wait $$bank; bank_status=$$?; wait $$ctrl; ctrl_status=$$?; wait $$top; top_status=$$?; \
+	wait $$bank; wait $$ctrl; wait $$top; top_status=$$?; \
 	tail -n 1 build/signoff_llc_bank.log build/signoff_llc_ctrl.log; \
 	[ $$top_status -eq 0 ]
 	( $(call timed_step,signoff-own-partitions,$(MAKE) -k signoff-own-partitions > build/signoff_own_partitions.log 2>&1); \
 	  $(call timed_step,check-session-ir-llc_slice,$(MAKE) $(OWN_SKIP) check-session-ir-llc_slice > build/signoff_check-session-ir-llc_slice.log 2>&1) & \
 	  $(call timed_step,check-session-ir-faults,$(MAKE) check-session-ir-faults > build/signoff_check-session-ir-faults.log 2>&1) & \
 	  wait ) & own=$$!; \
-	$(call timed_step,signoff-llc_slice,signoff run signoff/llc_slice.toml -j 8 --record > build/signoff_llc_slice.log 2>&1); \
+	$(call timed_step,signoff-llc_slice,$(SIGNOFF_RUN_llc_slice) > build/signoff_llc_slice.log 2>&1); \
 	wait $$own; tail -n 1 build/signoff_llc_bank.log build/signoff_llc_ctrl.log build/signoff_llc_slice.log
 
 # One level alone
 signoff-llc_bank: handoff-llc_bank
-	signoff run signoff/llc_bank.toml -j 4 --record
+	$(SIGNOFF_RUN_llc_bank)
 
 signoff-llc_ctrl: handoff-llc_ctrl
-	signoff run signoff/llc_ctrl.toml -j 4 --record
+	$(SIGNOFF_RUN_llc_ctrl)
 
 signoff-llc_slice: gds-llc_slice
-	signoff run signoff/llc_slice.toml -j 8 --record
+	$(SIGNOFF_RUN_llc_slice)
 
 # The own scripts. Those of a partition alone run beside the top's sign-off,
 # and so does the top's drop in each BIST session, with its fault case, once

@@ -98,14 +98,14 @@ def one_stack_to_control(text):
     start = text.index("\n    - VDD ", text.index("\nSPECIALNETS"))
     end = text.index("\n    - ", start + 1)
 
-    first = []
+    inside = []
 
     def kept(line):
         via = re.match(r"\s+NEW M6 \d+ \+ SHAPE \w+ \( (\d+) (\d+) \) via6_7_", line)
         if not via or not (x0 <= int(via.group(1)) <= x1 and y0 <= int(via.group(2)) <= y1):
             return True
-        first.append(line)
-        return len(first) == 1
+        inside.append(line)
+        return len(inside) == 1
 
     lines = text[start:end].split("\n")
     spoiled = "\n".join(line for line in lines if kept(line))
