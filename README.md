@@ -85,7 +85,7 @@ Open:
   failed the bank (fixed by its ECO since) and, through `levels`, the top. The top laid out
   again on the ECO'd bank passed `levels`, but failed its own hold by 2.5 ps at FF on
   `ring_in_data[53]` and one slew by 8 ps at SS, which a timing ECO of the top would repair
-  (`runs/signoff-final.rst`);
+  (`runs/signoff-final.rst`, and both stand in `signoff/pending`);
 * `make check-budgets` fails on control's write buffer state, which uses 617.7 ps of its 570 ps at
   SS in the run's layout, while the flat path keeps 322 ps of slack. The top's repair put two
   inverters ahead of its AO331 in this layout;
