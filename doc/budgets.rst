@@ -166,8 +166,8 @@ Control partition
    * - ``wbuf_lines``, ``wbuf_head_full``
      - in
      - top write buffer
-     - 541 ps
-     - 570 ps (0.51)
+     - 431 ps
+     - 680 ps (0.61)
    * - ``wbuf_pop``, ``wbuf_bank``
      - out
      - top write buffer and bank write registers
@@ -191,8 +191,8 @@ Control partition
    * - ``qry_valid``, ``qry_kind``, ``qry_addr``, ``qry_qid``
      - out
      - north query port registers
-     - 491 ps
-     - 620 ps (0.56)
+     - 431 ps
+     - 680 ps (0.61)
    * - ``qry_credit``, ``qry_rsp_valid``, ``qry_rsp``
      - in
      - north query port registers

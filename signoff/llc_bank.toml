@@ -81,7 +81,7 @@ output_ns = [0.0, 0.761]
 [[timing.port]]
 name = ["bresp_*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.711]
+output_ns = [0.0, 0.79]
 
 [[timing.port]]
 name = ["bist_fail*"]

@@ -76,7 +76,7 @@ input_ns = [0.0, 0.3]
 [[timing.port]]
 name = ["wbuf_lines*", "wbuf_head_full"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = ["wbuf_pop", "wbuf_bank*"]
@@ -101,7 +101,7 @@ input_ns = [0.0, 0.711]
 [[timing.port]]
 name = ["qry_valid", "qry_kind*", "qry_addr*", "qry_qid*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.68]
 
 [[timing.port]]
 name = ["qry_credit", "qry_rsp_valid", "qry_rsp*"]

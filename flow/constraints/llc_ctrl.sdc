@@ -99,9 +99,9 @@ input_budget [get_ports rsp_credit] 300
 # Write buffer state and pop
 # The pop and its bank select are also the valid of the first beat at the bank write registers,
 # so they take the route and the split of the command bus. The state comes from the top's
-# head registers through its own logic, 515 ps in the flat run at SS, so control registers it
-# at once.
-input_budget [get_ports {wbuf_lines* wbuf_head_full}] 570
+# head registers through its own logic, 515 ps in the first flat run at SS and 618 ps in the
+# make signoff run at b6c443a, so control registers it at once and leaves the top 680 ps.
+input_budget [get_ports {wbuf_lines* wbuf_head_full}] 680
 output_budget [get_ports {wbuf_pop wbuf_bank*}] 811
 output_budget [get_ports ready] 400
 
@@ -112,8 +112,9 @@ output_budget [get_ports cmd_*] 811
 input_budget [get_ports sts_*] 711
 
 # Presence queries, to and from the north port registers
-# The repeaters across the die to the north registers take 574 ps in the flat run at SS.
-output_budget [get_ports {qry_valid qry_kind* qry_addr* qry_qid*}] 620
+# The repeaters across the die to the north registers take 574 ps in the first flat run at SS
+# and 619 ps in the make signoff run at b6c443a, so the top is left 680 ps.
+output_budget [get_ports {qry_valid qry_kind* qry_addr* qry_qid*}] 680
 input_budget [get_ports {qry_credit qry_rsp_valid qry_rsp*}] 500
 
 # Error flags and predictor drops, to and from the register block
