@@ -149,6 +149,14 @@ def moved_ring_pin(lef):
     return lef.replace(match.group(0), moved)
 
 
+def negative_hold(report):
+    """The flow's timing report with its first worst hold slack made negative"""
+    spoiled, count = re.subn(r"^worst slack min\s+\S+$", "worst slack min -1.0", report, count=1, flags=re.M)
+    if not count:
+        raise SystemExit("no worst hold slack in the flow's report")
+    return spoiled
+
+
 def tighter_budget(sdc):
     # The command bus given 600 ps outside the bank, less than the flat timing uses at SS
     line = "input_budget [get_ports cmd_*] 811"
@@ -350,6 +358,18 @@ def main():
                     write("cut_scan_net_routed.v", cut_scan_net(routed.read_text(), routed_chains.read_text()))],
                    r"scan shift: chain 5 of \d+ flops"))
 
+    # The flow's own timing of the stage that the level handed off
+    stage = (final_dir(LEVEL) / "stage").read_text().strip()
+    report = PROJECT / "build" / LEVEL / "reports" / "asap7" / LEVEL / "base" / f"timing_{stage}.rpt"
+    slack_command = ["python3", "scripts/flow_slack.py"]
+    status, slack_output = run(slack_command + [str(report)])
+    if status != 0:
+        print(f"the flow's timing of the routed {LEVEL} did not pass:\n{slack_output}")
+        return 1
+    checks.append(("flow slack: a negative hold slack",
+                   slack_command + [write("negative_hold.rpt", negative_hold(report.read_text()))],
+                   r"FAIL  flow slack: mode \w+: worst hold slack -1\.0 ps"))
+
     # Drop and skew of the routed control partition
     status, drop_output = run(["python3", "scripts/session_ir.py", SMALL])
     layout = final_dir(SMALL) / "final.def"
@@ -374,6 +394,7 @@ def main():
 
     real.update({
         "scan shift routed": routed_output,
+        "flow slack": slack_output,
         "session drop": drop_output,
         "port skew": skew_output,
     })
