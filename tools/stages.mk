@@ -160,6 +160,9 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_typical.lib: $(VIEW_INPUTS)
 	VIEW_CORNER=typical VIEW_LIB=$@ LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
 	  $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl > $(LOG_DIR)/views_typical.log 2>&1
 
-.PHONY: handoff-files FORCE
-handoff-files: $(HANDOFF_FILES)
+# The handoff stops where the flow's own timing of the stage is negative.
+.PHONY: handoff-files flow-slack FORCE
+flow-slack: $(REPORTS_DIR)/timing_$(HANDOFF_STAGE).rpt
+	python3 $(PROJECT_DIR)/scripts/flow_slack.py $<
+handoff-files: flow-slack $(HANDOFF_FILES)
 FORCE:
