@@ -13,11 +13,26 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Repair
+# A level may ask for more hold margin (ECO_HOLD_MARGIN, ps) than the
+# flow's own, and for a bound on signal wire length (ECO_MAX_WIRE_LENGTH,
+# um), where sign-off has read its layout worse than the flow's final
+# report did.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+set wire_bound {}
+if {[info exists ::env(ECO_MAX_WIRE_LENGTH)]} {
+  set wire_bound [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
+}
+puts "ECO: hold margin $hold_margin ps, wire bound [expr {[llength $wire_bound] ? "[lindex $wire_bound 1] um" : "none"}]"
+# The level's barred cells stay barred, as in the flow's own repairs.
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design {*}$wire_bound
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

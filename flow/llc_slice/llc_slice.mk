@@ -45,14 +45,28 @@ route-llc_slice: cts-llc_slice
 	$(slice_make) route route-views
 
 # The layout merges the partitions' own GDS, and then keeps a single copy of
-# the cells that they share with the top. The files that sign-off reads are
-# copied to final/ only when they change.
+# the cells that they share with the top. The top hands off its timing ECO
+# (SLICE_STAGE). On the layout at 4f6ebcc, over the bank's ECO, sign-off
+# read -2.5 ps of hold at FF on a ring input where the flow's final report
+# read +5.5 ps, so the ECO repairs hold to 20 ps in the flow's view. The
+# same layout had one slew of 0.328 ns against 0.32 at SS at the end of a
+# 200 um wire, which the flow's timer read as 0.165 ns and OpenROAD's as
+# 0.314 ns on the same extraction: the flow's timer reads the far end of a
+# long resistive wire too kindly. The ECO therefore also buffers signal
+# wires longer than 150 um, ten nets on that layout. The layout stops where
+# the flow's own timing of that stage is negative. The files that sign-off
+# reads are copied to final/ only when they change, and final/stage names
+# the stage.
+SLICE_STAGE = 7_eco
 gds-llc_slice: route-llc_slice
-	$(slice_make) final-report final-gds finish-views
+	$(slice_make) final-report final-gds finish-views \
+	  $(if $(filter 7_eco,$(SLICE_STAGE)),eco ECO_HOLD_MARGIN=20 ECO_MAX_WIRE_LENGTH=150)
 	klayout -zz -r $(PROJECT_DIR)/flow/llc_slice/single_cells.py \
-	  -rd in_file=$(SLICE_RESULTS)/6_final.gds -rd out_file=$(SLICE_RESULTS)/6_final_single.gds
+	  -rd in_file=$(SLICE_RESULTS)/$(SLICE_STAGE).gds -rd out_file=$(SLICE_RESULTS)/$(SLICE_STAGE)_single.gds
+	python3 $(PROJECT_DIR)/scripts/flow_slack.py $(SLICE_REPORTS)/timing_$(SLICE_STAGE).rpt
 	mkdir -p $(SLICE_FINAL)
-	for pair in 1_2_yosys.v:synth.v 6_final.v:final.v 6_final.def:final.def 6_final_single.gds:final.gds; do \
+	echo $(SLICE_STAGE) | cmp -s - $(SLICE_FINAL)/stage || echo $(SLICE_STAGE) > $(SLICE_FINAL)/stage
+	for pair in 1_2_yosys.v:synth.v $(SLICE_STAGE).v:final.v $(SLICE_STAGE).def:final.def $(SLICE_STAGE)_single.gds:final.gds; do \
 	  from=$(SLICE_RESULTS)/$${pair%%:*}; to=$(SLICE_FINAL)/$${pair##*:}; \
 	  cmp -s $$from $$to || cp -p $$from $$to || exit 1; \
 	done
