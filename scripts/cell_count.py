@@ -393,7 +393,11 @@ def bus_of(netlist, sinks, source):
 
 def count_level(build, level, cells):
     folder = results(build, level)
-    paths = [folder / name for name in STAGES.values()]
+    # The final count is that of the stage the level handed off, its timing
+    # ECO where it has one (final/stage).
+    handed_off = Path(build) / level / "final" / "stage"
+    final = f"{handed_off.read_text().strip()}.def" if handed_off.exists() else STAGES["final"]
+    paths = [folder / (final if stage == "final" else name) for stage, name in STAGES.items()]
     missing = [path.name for path in paths if not path.exists()]
     if missing:
         raise CheckError(f"{level}: no {', '.join(missing)} in {folder}")

@@ -12,7 +12,7 @@ from layout import (PHYSICAL_ONLY, CheckError, Layout, cell_lefs, channels, flow
 
 SLVT_LIMIT = 0.32
 INSTANCES = {"llc_bank": 4, "llc_ctrl": 1, "llc_slice": 1}
-STAGES = ("3_place.def", "4_cts.def", "5_route.def", "6_final.def")
+STAGES = ("3_place.def", "4_cts.def", "5_route.def", "6_final.def", "7_eco.def")
 FLAVOR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
