@@ -30,7 +30,19 @@ puts "ECO: hold margin $hold_margin ps, wire bound [expr {[llength $wire_bound] 
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
+# Slew and load limits hold in every mode, but the flow's constraints hold
+# scan_en at 0, and the flow's timer gives a constant net no slew: on the
+# top of the run at e808631 a BUFx2 drove 24 scan enable pins at 0.36 ns at
+# SS, which the flow never saw. The repair of slew and load sees scan_en
+# free, and the timing repair holds it again.
+set held [get_ports -quiet scan_en]
+if {[llength $held]} {
+  unset_case_analysis $held
+}
 repair_design {*}$wire_bound
+if {[llength $held]} {
+  set_case_analysis 0 $held
+}
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
