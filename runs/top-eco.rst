@@ -63,3 +63,23 @@ ECO with its barred cells kept took 481 hold buffers instead of 278.
 
 On the same layout ``make check-port-skew-llc_slice`` passes: the port registers of clk lie from
 -30.8 to +13.7 ps of the mean at SS and from -11.7 to +17.2 ps at FF, against 35 ps.
+
+Scan enable slew in the whole run at e808631
+--------------------------------------------
+
+The make signoff run at e808631 (fresh clone) laid out the top again on control's new views and
+handed off its ECO. Sign-off's ``electrical`` check failed there at SS on 25 pins of one net: the
+buffer ``scan_enable_north_0_1812928`` (BUFx2) drove 24 scan enable pins, and the worst,
+``load_slew20972/A``, read 0.37 ns against the 0.32 ns limit. Every other check of the top that
+had finished passed, ``slack`` among them.
+
+Diagnosis. The flow's constraints hold ``scan_en`` at 0 by case analysis, and the router's timer
+then gives the nets of that constant no slew at all, so the ECO's slew and load repair skipped
+the whole scan enable tree. Sign-off's ``electrical`` check judges transitions on every net,
+constants included.
+
+Fix (9a07903). The ECO runs its slew and load repair with the case analysis on ``scan_en``
+lifted, and sets it again before the hold repair. Repeated on a copy of that run's top, sign-off's
+``slack`` and ``electrical`` pass (setup +29.1 ps at SS, hold +18.3 ps at FF). Setup is lower
+than on the layout at 4f6ebcc (+108.0 ps) because control's views of the new budgets changed the
+top's paths; the worst path is recorded with the run in ``runs/``.
