@@ -143,10 +143,11 @@ foreach pair $outputs {
       set net [[$inst findITerm SI] getNet]
     } else {
       set input [single_input $inst]
-      if {$input eq "NULL" || ![regexp {^(BUF|HB|INV)} [$master getName] -> kind]} {
+      # CKINVDC is the kit's clock inverter, which the top's repair also uses on data nets.
+      if {$input eq "NULL" || ![regexp {^(BUF|HB|INV|CKINVDC)} [$master getName] -> kind]} {
         error "chain $chain passes [$inst getName] ([$master getName]), which is no buffer or inverter"
       }
-      if {$kind eq "INV"} {
+      if {$kind in {INV CKINVDC}} {
         incr inversions
       }
       set net [$input getNet]
