@@ -29,38 +29,45 @@ The three levels were planned at about 119,000 cells and 77 macros. We count log
 the tie cells among them, and leave out the tap, filler and decap cells, the macros and the
 partitions. The slice counts four banks. ``make report-cells`` reads the counts from each level's
 synthesized netlist and stage DEFs, and also splits the layout's growth by kind and its buffers by
-bus. The make signoff run at b6c443a gives the table below.
+bus. The make signoff run at 9a07903 gives the table below (``make report-cells``); "final" is
+the stage that each level hands off, its timing ECO for the bank and the top.
 
-================= =========== ======= ========== ======= =========
-Level             Synthesized Placed  Clock tree Final   Tap cells
-================= =========== ======= ========== ======= =========
-``llc_bank`` each 18,448      22,126  23,139     23,605  7,080
-``llc_ctrl``      12,712      14,173  14,394     14,529  977
-``llc_slice``     9,338       19,764  20,525     23,577  20,200
-slice             95,842      122,441 127,475    132,526 49,497
-================= =========== ======= ========== ======= =========
+================= =========== ======= ========== ======= ======= =========
+Level             Synthesized Placed  Clock tree Routed  Final   Tap cells
+================= =========== ======= ========== ======= ======= =========
+``llc_bank`` each 18,448      22,126  23,139     23,605  24,086  7,080
+``llc_ctrl``      12,879      14,286  14,529     14,623  14,623  977
+``llc_slice``     9,337       19,302  20,347     27,659  29,218  20,200
+slice             96,008      122,092 127,432    136,702 140,185 49,497
+================= =========== ======= ========== ======= ======= =========
 
-Synthesis gives 95,842 cells, 19% under the plan, and the routed slice holds 132,526, 11% over
-it. A bank ends 7% over its estimate and control 27% under it, because control's queues and
+Synthesis gives 96,008 cells, 19% under the plan, and the finished slice holds 140,185, 18% over
+it. A bank ends 9% over its estimate and control 27% under it, because control's queues and
 tracker came out narrower than planned. The top's estimate of 11,000 left out the buffers that its
-565 um die needs on every bus that crosses it, so its 9,338 synthesized cells became 23,577. These
-are the top's port buffers, repeaters and hold buffers by bus:
+565 um die needs on every bus that crosses it, and its hold buffers, so its 9,337 synthesized cells
+became 29,218. These are the top's port buffers, repeaters and hold buffers by bus:
 
 ================================================ ============ ========= ============ ======
 Bus                                              Port buffers Repeaters Hold buffers All
 ================================================ ============ ========= ============ ======
-write data                                       290          2,801     2,380        5,471
-response                                         287          2,011     117          2,415
-ring                                             575          751       773          2,099
-request and command                              82           751       528          1,361
-scan                                             140          472       292          904
-BIST, query, register port, status, reset, other 119          1,084     103          1,306
-all                                              1,493        7,870     4,193        13,556
+write data                                       290          2,958     6,666        9,914
+response                                         287          2,474     89           2,850
+scan                                             143          359       1,461        1,963
+ring                                             576          464       733          1,773
+request and command                              82           889       422          1,393
+BIST, query, register port, status, reset, other 119          1,189     111          1,419
+all                                              1,497        8,334     9,482        19,313
 ================================================ ============ ========= ============ ======
 
-The clock tree adds 329 cells, the scan enable trees and chain ends 259 and the timing repair's
-rebuilt logic 452. Of the synthesized cells 363 go, among them all 17 tie cells, and the repair of
-tie fanout places 6 new ones.
+The clock tree adds 218 cells, the scan enable trees and chain ends 264 and the timing repair's
+rebuilt logic 476. Of the synthesized cells 396 go, among them all 17 tie cells, and the repair of
+tie fanout places 6 new ones. The top's hold buffers grew from 1,134 after the clock tree to 7,936
+after routing, in the repair after global routing, and its timing ECO added 1,546 to reach 20 ps
+in the flow's view. In the run at b6c443a the top had 4,193, of which 2,380 on the write data.
+Where the write data's hold buffers stand has not been traced yet: the write bus into the banks
+keeps 166 ps of hold slack at FF with none on its path (``u_bank0/wbus_data[100]``), so they lie
+on the write data's way from the top's ports into the write buffer, where 2,792 of the top's hold
+buffers stand within one gate of an input port.
 
 Some cells do nothing for the function:
 
@@ -69,21 +76,20 @@ Some cells do nothing for the function:
   pin its own cell. One cell a macro would do, 180 fewer. The top's reset synchronizers have 2
   such cells too.
 * Two repeaters in series less than 5 um apart, the first driving the second alone, do the work of
-  one cell: 102 such pairs in a bank, 11 in control and 379 at the top. Nearly all begin with an
+  one cell: 102 such pairs in a bank, 3 in control and 482 at the top. Nearly all begin with an
   inverter that the repairs placed.
 * Registers with a tied data input and no asynchronous set or reset, 3 in a bank and 5 in control,
   stay because synthesis keeps every register for the sign-off register check. The planned size
   below leaves them in.
 
-The figures support a planned size of about 131,500 cells: 23,500 a bank, 14,340 for control and
-23,200 for the top. Two settings cost more cells, and how many of them could go needs a new layout
-run. The hold repair keeps 10 ps beyond the checks (``HOLD_SLACK_MARGIN``). After global routing
-the top's repair had every endpoint at 2.3 ps or more with 1,151 of its 2,754 hold buffers, so the
-other 1,603 bought the last 7.7 ps. In a bank the same repair met every endpoint with 25 of its
-385 and placed the other 360 for the margin. The slice's port budgets give every input a minimum
-delay of 0 at the mean clock arrival, and 2,518 of the top's hold buffers stand behind an input
-port, 1,258 of them on the write data and byte enables alone. A hold share in the budgets, such as
-the sending register's clock-to-output delay at FF, would take most of those away.
+The figures support a planned size of about 139,100 cells, the finished slice less the 180 tie cells
+and the 587 repeater pairs above: 23,980 a bank, 14,440 for control and 28,730 for the top. The hold repair
+keeps 10 ps beyond the checks (``HOLD_SLACK_MARGIN``) and the top's ECO 20 ps, because sign-off
+read hold 8 ps worse than the flow at the top (``runs/top-eco.rst``); how many of the top's hold
+buffers those margins buy, and how many the clocking of the write buffer's gated registers asks
+for, needs the trace above and a new layout. The slice's port budgets give every input a minimum
+delay of 0 at the mean clock arrival, and a hold share in the budgets, such as the sending
+register's clock-to-output delay at FF, would take many of the buffers behind input ports away.
 
 The number of ways is the parameter that moves size most, and 12 to 16 are accepted after trial
 synthesis. We keep 16 (``WAYS`` in ``llc_pkg``), which give the full 256 KB. The synthesized
@@ -360,7 +366,7 @@ face the south band, except the BIST and scan ports on the north edge.
 .. figure:: figures/slice_layout_large.png
    :width: 100%
 
-   The routed slice of the make signoff run at b6c443a. The partitions are light grey, their
+   The routed slice of the make signoff run at 9a07903. The partitions are light grey, their
    macros blue and the areas of standard cells sand. The top's signal wires run on M2 (grey), M3
    (orange), M4 (red), M5 (green), M6 (blue) and M7 (violet), and the supply wires are left out.
    ``make layout-pictures`` draws it from the levels' DEFs.
@@ -371,13 +377,13 @@ of columns, and the tag macros sit near the south edge beside the command entry.
 .. figure:: figures/bank_layout.png
    :width: 70%
 
-   The routed bank of the make signoff run at b6c443a, its cells and macros beside its signal
+   The routed bank of the make signoff run at 9a07903, its cells and macros beside its signal
    wires, in the colors of the slice's picture.
 
 .. figure:: figures/control_layout.png
    :width: 100%
 
-   The routed control partition of the make signoff run at b6c443a, its cells and macros above its
+   The routed control partition of the make signoff run at 9a07903, its cells and macros above its
    signal wires. The tall macro at the west end is ``u_rf_lpt``, and the four others are
    ``u_rf_rht0`` to ``u_rf_rht3`` from west to east.
 
@@ -396,18 +402,18 @@ bank              16 x 16.72 x 84.0, 2 x 33.25 x    25,584      2,750        52,
 control           8.36 x 28.0, 4 x 6.08 x 16.8      643         2,500        6,044 at 52%  6,300
 ================= ================================= =========== ============ ============= ========
 
-In the make signoff run at b6c443a a cell takes more area on average than we assumed:
+In the make signoff run at 9a07903 a cell takes more area on average than we assumed:
 
 ============= =========== =============== =============
 Level         Final cells Cell area (um2) Average (um2)
 ============= =========== =============== =============
-``llc_bank``  23,605      3,278           0.139
-``llc_ctrl``  14,529      2,249           0.155
-``llc_slice`` 23,577      3,375           0.143
+``llc_bank``  24,086      3,319           0.138
+``llc_ctrl``  14,623      2,264           0.155
+``llc_slice`` 29,218      3,829           0.131
 ============= =========== =============== =============
 
-The bank's cells take 3,278 um2 against the 2,750 um2 assumed, and its rows are 54.7% full against
-the planned 54%. Control's take 2,249 um2 against 2,500 um2.
+The bank's cells take 3,319 um2 against the 2,750 um2 assumed, and its rows are 54.4% full against
+the planned 54%. Control's take 2,264 um2 against 2,500 um2.
 
 The bank's height follows from its macros. Four data macros of 84 um stacked make 336 um, a tag
 macro adds 46.8 um and the command entry about 20 um, which is 403 um. The width is then 52,470 /
@@ -516,7 +522,7 @@ in the top grid (7 mV and 14 mV of the nominal 0.7 V), because the drops of the 
 The macros draw 64 x 2.5 + 8 x 2.0 + 5 x 0.8 = 180 mW when all are taken as active at once, which
 bounds both the functional and the mbist modes. We assume the logic draws about as much until the
 workload run measures it, so about 0.5 A flows in each rail, or about 5 mA per bump. In the
-make signoff run at b6c443a the top's sign-off measured 436 mW at the workload, so 0.62 A flows in
+make signoff run at 9a07903 the top's sign-off measured 437 mW at the workload, so 0.62 A flows in
 each rail and 5.7 mA a bump on average. Each BIST session's active set is also checked on its own.
 
 BIST sessions
@@ -538,18 +544,18 @@ partition's centre, in this analysis and in the sign-off command's drop check of
 Control's 49 mA then leaves a few of its 0.288 um pins, so over every partition the top lands M7
 straps 2.16 um apart on each rail on all of the M6 pins, and no point of a pin is more than about a
 micron from a via. The run record Top static drop gives the grids that were tried. Every layer
-keeps its own sheet resistance. In the make signoff run at b6c443a the analysis gives:
+keeps its own sheet resistance. In the make signoff run at 9a07903 the analysis gives:
 
 ========== ========= ======== ============= ============= ========
 Level      Case      Power    Worst on VDD  Worst on VSS  Limit
 ========== ========= ======== ============= ============= ========
-llc_bank   0 to 3    28.5 mW  2.18 mV       2.33 mV       7 mV
+llc_bank   0 to 3    28.6 mW  2.18 mV       2.33 mV       7 mV
 llc_bank   4         22.8 mW  2.18 mV       2.33 mV       7 mV
-llc_ctrl   0 to 3    16.2 mW  3.32 mV       3.07 mV       7 mV
-llc_ctrl   4         19.5 mW  3.75 mV       3.48 mV       7 mV
-llc_slice  0 to 3    139 mW   5.44 mV       5.77 mV       14 mV
-llc_slice  4         119 mW   6.54 mV       6.94 mV       14 mV
-llc_slice  workload  432 mW   11.50 mV      12.20 mV      14 mV
+llc_ctrl   0 to 3    16.0 mW  3.32 mV       3.07 mV       7 mV
+llc_ctrl   4         19.3 mW  3.75 mV       3.48 mV       7 mV
+llc_slice  0 to 3    140 mW   5.37 mV       5.69 mV       14 mV
+llc_slice  4         120 mW   6.47 mV       6.86 mV       14 mV
+llc_slice  workload  433 mW   11.50 mV      12.20 mV      14 mV
 ========== ========= ======== ============= ============= ========
 
 Every level keeps its share in every case. In the bank the worst point lies in the logic at the
@@ -557,7 +563,7 @@ north edge and does not move with the session, and the running macros see only a
 control the worst point is at the first history macro. The top's worst points lie on control's
 pins near its centre, at (282.6, 26.5) on VDD and (282.6, 26.2) on VSS, in every case, and in
 sessions 0 to 3 the banks' pins see 1.43 mV at most. The sign-off command's drop check of the top
-in the same run, at the 436 mW of its own power analysis, reads 12.3 mV (1.76%) on VDD and
+in the same run, at the 437 mW of its own power analysis, reads 12.3 mV (1.76%) on VDD and
 13.2 mV (1.88%) on VSS at the same points.
 
 Reviews and models
@@ -570,20 +576,18 @@ models check and their results.
 Final figures
 -------------
 
-The make signoff run at b6c443a rebuilt every level from a fresh clone and signed each off whole.
-Its figures by level, with the bank's timing ECO that followed it as a row of its own:
+The make signoff run at 9a07903 rebuilt every level from a fresh clone and signed each off whole,
+every level with its timing ECO:
 
 ========================= ========= ======== ======== ========= ====== ======= ===============
 Level                     Setup SS  Hold FF  Power    Drop      Cells  Util.   Verdict
 ========================= ========= ======== ======== ========= ====== ======= ===============
-``llc_bank``              +32.9 ps  -0.3 ps  97.4 mW  0.64%     23,605 54.7%   FAIL (hold)
-``llc_bank``, timing ECO  +31.0 ps  +12.7 ps 97.4 mW  0.64%     23,883 54.7%   PASS
-``llc_ctrl``              +41.7 ps  +9.3 ps  34.4 mW  0.56%     14,529 53.4%   PASS
-``llc_slice``             +107.3 ps +9.0 ps  436.2 mW 1.88%     23,577 n/a     FAIL (levels)
-flat, every level         +58.8 ps  +9.3 ps  n/a      n/a       n/a    n/a     n/a
+``llc_bank``              +30.8 ps  +12.7 ps 97.4 mW  0.64%     24,086 54.4%   PASS
+``llc_ctrl``              +41.2 ps  +11.1 ps 34.4 mW  0.56%     14,623 53.2%   PASS
+``llc_slice``             +29.1 ps  +18.3 ps 437.1 mW 1.88%     29,218 n/a     PASS
+flat, every level         +42.1 ps  +11.7 ps n/a      n/a       n/a    n/a     n/a
 ========================= ========= ======== ======== ========= ====== ======= ===============
 
-The top's slack is timed on the partitions' views. Its one failed check is the level check,
-which reads the bank's FAIL. The ECO row comes from the bank's own whole run on its ECO, from a
-fresh build at c6aa984; its 278 hold buffers are not in the cell tables above. The run record
-has the whole account.
+The top's slack is timed on the partitions' views. Control hands off its finished database and
+the bank and the top their timing ECOs. Two own scripts failed in that run, the budget check and
+the hand-off's chain tracer; runs/signoff-9a07903.rst has the whole account.

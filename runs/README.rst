@@ -29,6 +29,10 @@ make signoff at b6c443a     llc_ctrl  signed off    +41.7      0       +9.3   n/
 make signoff at b6c443a     llc_slice failed levels +107.3     0       +9.0   14 edges              0       3,375           signoff-final.rst
 make signoff at b6c443a     all       flat timing   +58.8      0       +9.3   n/a                   n/a     n/a             signoff-final.rst
 bank timing ECO, whole run  llc_bank  signed off    +31.0      0       +12.7  n/a                   0       3,288           signoff-final.rst
+make signoff at 9a07903     llc_bank  signed off    +30.8      0       +12.7  n/a                   0       3,319           signoff-9a07903.rst
+make signoff at 9a07903     llc_ctrl  signed off    +41.2      0       +11.1  n/a                   0       2,264           signoff-9a07903.rst
+make signoff at 9a07903     llc_slice signed off    +29.1      0       +18.3  n/a                   0       3,829           signoff-9a07903.rst
+make signoff at 9a07903     all       flat timing   +42.1      0       +11.7  n/a                   n/a     n/a             signoff-9a07903.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route
