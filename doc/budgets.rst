@@ -335,7 +335,7 @@ clock pin of the top's register or the top's port, to this pin, and the other wa
 
 .. Tables written by scripts/budget_tables.py, not by hand
 
-From the flat timing of the routed layouts of the make signoff run at b6c443a, which read these netlists and parasitics:
+From the flat timing of the make signoff run at 9a07903, which read these netlists and parasitics:
 
 * ``llc_bank``: ``build/llc_bank/final/final.v`` with ``build/signoff/llc_bank/parasitics/SS.spef`` (SS) and ``build/signoff/llc_bank/parasitics/FF.spef`` (FF)
 * ``llc_ctrl``: ``build/llc_ctrl/final/final.v`` with ``build/signoff/llc_ctrl/parasitics/SS.spef`` (SS) and ``build/signoff/llc_ctrl/parasitics/FF.spef`` (FF)
@@ -358,84 +358,84 @@ From the flat timing of the routed layouts of the make signoff run at b6c443a, w
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 500 ps (+100 ps)
-     - 301 ps (+299 ps)
-     - ``u_bank0/rst_n``
-     - top register, 483 ps
-     - +203 ps
-     - +114 ps
+     - 581 ps (+19 ps)
+     - 314 ps (+286 ps)
+     - ``u_bank3/rst_n``
+     - top register, 559 ps
+     - +185 ps
+     - +113 ps
    * - ``cmd_*``
      - input
      - 811 ps (0.73)
-     - 671 ps (+140 ps)
-     - 345 ps (+466 ps)
-     - ``u_bank0/cmd_entry[0]``
-     - ``u_ctrl``, 461 ps
-     - +112 ps
-     - +49 ps
+     - 685 ps (+126 ps)
+     - 355 ps (+456 ps)
+     - ``u_bank0/cmd_src[5]``
+     - ``u_ctrl``, 479 ps
+     - +121 ps
+     - +60 ps
    * - ``sts_*``
      - output
      - 761 ps (0.68)
-     - 508 ps (+253 ps)
-     - 277 ps (+484 ps)
-     - ``u_bank3/sts_valid``
-     - ``u_ctrl``, 176 ps
-     - +98 ps
-     - +56 ps
+     - 517 ps (+244 ps)
+     - 279 ps (+482 ps)
+     - ``u_bank0/sts_hit``
+     - ``u_ctrl``, 321 ps
+     - +97 ps
+     - +49 ps
    * - ``bresp_*``
      - output
      - 790 ps (0.71)
-     - 769 ps (+21 ps)
-     - 432 ps (+358 ps)
-     - ``u_bank0/bresp_data[135]``
-     - top register, 682 ps
-     - +122 ps
-     - +61 ps
+     - 857 ps (-67 ps)
+     - 483 ps (+307 ps)
+     - ``u_bank0/bresp_valid``
+     - top register, 776 ps
+     - +99 ps
+     - +42 ps
    * - ``wbus_*``
      - input
      - 811 ps (0.73)
-     - 707 ps (+104 ps)
-     - 455 ps (+356 ps)
-     - ``u_bank3/wbus_data[145]``
-     - top register, 706 ps
-     - +105 ps
-     - +49 ps
+     - 849 ps (-38 ps)
+     - 494 ps (+317 ps)
+     - ``u_bank3/wbus_be[3]``
+     - top register, 821 ps
+     - +120 ps
+     - +66 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 637 ps (+174 ps)
-     - 325 ps (+486 ps)
-     - ``u_bank3/bist_clear``
-     - top register, 593 ps
-     - +140 ps
-     - +89 ps
+     - 621 ps (+190 ps)
+     - 350 ps (+461 ps)
+     - ``u_bank3/bist_run``
+     - top register, 587 ps
+     - +107 ps
+     - +69 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 444 ps (+267 ps)
-     - 220 ps (+491 ps)
-     - ``u_bank3/bist_fail[12]``
-     - top register, 390 ps
-     - +61 ps
-     - +14 ps
+     - 441 ps (+270 ps)
+     - 228 ps (+483 ps)
+     - ``u_bank3/bist_fail[10]``
+     - top register, 377 ps
+     - +58 ps
+     - +11 ps
    * - ``scan_in*``
      - input
      - 600 ps (0.54)
-     - 560 ps (+40 ps)
-     - 510 ps (+90 ps)
-     - ``u_bank0/scan_in[3]``
+     - 572 ps (+28 ps)
+     - 519 ps (+81 ps)
+     - ``u_bank3/scan_in[3]``
      - top port, 87 ps
-     - +5 ps
-     - +15 ps
+     - +18 ps
+     - +26 ps
    * - ``scan_out*``
      - output
      - 600 ps (0.54)
-     - 582 ps (+18 ps)
-     - 519 ps (+81 ps)
-     - ``u_bank2/scan_out[2]``
-     - top port, 102 ps
-     - +23 ps
-     - +11 ps
+     - 569 ps (+31 ps)
+     - 505 ps (+95 ps)
+     - ``u_bank2/scan_out[1]``
+     - top port, 104 ps
+     - +12 ps
+     - -3 ps
 
 ``llc_ctrl`` in ``func``:
 
@@ -454,156 +454,156 @@ From the flat timing of the routed layouts of the make signoff run at b6c443a, w
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 373 ps (+227 ps)
-     - 206 ps (+394 ps)
+     - 253 ps (+347 ps)
+     - 146 ps (+454 ps)
      - ``u_ctrl/rst_n``
-     - top register, 348 ps
-     - +242 ps
-     - +135 ps
+     - top register, 225 ps
+     - +134 ps
+     - +82 ps
    * - ``req_valid``, ``req_addr*``, ``req_pc*``, ``req_op*``, ``req_src*``, ``req_id*``
      - input
      - 300 ps (0.27)
-     - 225 ps (+75 ps)
-     - 117 ps (+183 ps)
-     - ``u_ctrl/req_pc[8]``
-     - top register, 196 ps
-     - +36 ps
-     - +18 ps
+     - 233 ps (+67 ps)
+     - 114 ps (+186 ps)
+     - ``u_ctrl/req_id[19]``
+     - top register, 211 ps
+     - +38 ps
+     - +19 ps
    * - ``req_credit``
      - output
      - 300 ps (0.27)
-     - 110 ps (+190 ps)
-     - 48 ps (+252 ps)
+     - 122 ps (+178 ps)
+     - 61 ps (+239 ps)
      - ``u_ctrl/req_credit``
-     - top register, 56 ps
-     - +38 ps
-     - +2 ps
+     - top register, 72 ps
+     - +52 ps
+     - +14 ps
    * - ``rsp_credit``
      - input
      - 300 ps (0.27)
-     - 202 ps (+98 ps)
-     - 99 ps (+201 ps)
+     - 214 ps (+86 ps)
+     - 107 ps (+193 ps)
      - ``u_ctrl/rsp_credit``
-     - top register, 191 ps
-     - +92 ps
-     - +40 ps
+     - top register, 192 ps
+     - +97 ps
+     - +44 ps
    * - ``wbuf_lines*``, ``wbuf_head_full``
      - input
-     - 570 ps (0.51)
-     - 618 ps (-48 ps)
-     - 306 ps (+264 ps)
+     - 680 ps (0.61)
+     - 631 ps (+49 ps)
+     - 329 ps (+351 ps)
      - ``u_ctrl/wbuf_head_full``
-     - top register, 595 ps
-     - +78 ps
-     - +45 ps
+     - top register, 594 ps
+     - +58 ps
+     - +30 ps
    * - ``wbuf_pop``, ``wbuf_bank*``
      - output
      - 811 ps (0.73)
-     - 518 ps (+293 ps)
-     - 295 ps (+516 ps)
+     - 682 ps (+129 ps)
+     - 408 ps (+403 ps)
      - ``u_ctrl/wbuf_pop``
-     - ``u_bank0``, 291 ps
-     - +99 ps
-     - +36 ps
+     - ``u_bank0``, 435 ps
+     - +70 ps
+     - +28 ps
    * - ``ready``
      - output
      - 400 ps (0.36)
-     - 338 ps (+62 ps)
-     - 160 ps (+240 ps)
+     - 557 ps (-157 ps)
+     - 291 ps (+109 ps)
      - ``u_ctrl/ready``
-     - top register, 305 ps
-     - +94 ps
-     - +26 ps
+     - top register, 499 ps
+     - +77 ps
+     - +31 ps
    * - ``cmd_*``
      - output
      - 811 ps (0.73)
-     - 672 ps (+139 ps)
-     - 373 ps (+438 ps)
-     - ``u_ctrl/cmd_id[17]``
-     - ``u_bank0``, 454 ps
-     - +43 ps
-     - +27 ps
+     - 740 ps (+71 ps)
+     - 387 ps (+424 ps)
+     - ``u_ctrl/cmd_src[5]``
+     - ``u_bank0``, 479 ps
+     - +81 ps
+     - +47 ps
    * - ``sts_*``
      - input
      - 711 ps (0.64)
-     - 509 ps (+202 ps)
-     - 260 ps (+451 ps)
-     - ``u_ctrl/sts_found[0]``
-     - ``u_bank0``, 302 ps
-     - +88 ps
-     - +50 ps
+     - 490 ps (+221 ps)
+     - 258 ps (+453 ps)
+     - ``u_ctrl/sts_hit[0]``
+     - ``u_bank0``, 321 ps
+     - +72 ps
+     - +37 ps
    * - ``qry_valid``, ``qry_kind*``, ``qry_addr*``, ``qry_qid*``
      - output
-     - 620 ps (0.56)
-     - 619 ps (+1 ps)
-     - 305 ps (+315 ps)
-     - ``u_ctrl/qry_valid``
-     - top register, 595 ps
-     - +212 ps
-     - +96 ps
+     - 680 ps (0.61)
+     - 700 ps (-20 ps)
+     - 357 ps (+323 ps)
+     - ``u_ctrl/qry_kind[0]``
+     - top register, 621 ps
+     - +234 ps
+     - +126 ps
    * - ``qry_credit``, ``qry_rsp_valid``, ``qry_rsp*``
      - input
      - 500 ps (0.45)
-     - 439 ps (+61 ps)
-     - 258 ps (+242 ps)
-     - ``u_ctrl/qry_rsp_valid``
-     - top register, 379 ps
-     - +247 ps
-     - +135 ps
+     - 420 ps (+80 ps)
+     - 230 ps (+270 ps)
+     - ``u_ctrl/qry_rsp[5]``
+     - top register, 377 ps
+     - +203 ps
+     - +109 ps
    * - ``err_parity``, ``err_timeout``, ``err_protocol``, ``pred_drops*``
      - output
      - 600 ps (0.54)
-     - 482 ps (+118 ps)
-     - 253 ps (+347 ps)
-     - ``u_ctrl/pred_drops[10]``
-     - top register, 438 ps
-     - +221 ps
-     - +97 ps
+     - 581 ps (+19 ps)
+     - 311 ps (+289 ps)
+     - ``u_ctrl/pred_drops[7]``
+     - top register, 504 ps
+     - +226 ps
+     - +135 ps
    * - ``err_clear``
      - input
      - 600 ps (0.54)
-     - 555 ps (+45 ps)
-     - 346 ps (+254 ps)
+     - 522 ps (+78 ps)
+     - 332 ps (+268 ps)
      - ``u_ctrl/err_clear``
-     - top register, 491 ps
-     - +407 ps
-     - +259 ps
+     - top register, 483 ps
+     - +356 ps
+     - +228 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 716 ps (+95 ps)
-     - 423 ps (+388 ps)
-     - ``u_ctrl/bist_addr[6]``
-     - top register, 651 ps
-     - +366 ps
-     - +219 ps
+     - 643 ps (+168 ps)
+     - 418 ps (+393 ps)
+     - ``u_ctrl/bist_session[0]``
+     - top register, 604 ps
+     - +340 ps
+     - +228 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 482 ps (+229 ps)
-     - 256 ps (+455 ps)
-     - ``u_ctrl/bist_fail[3]``
-     - top register, 430 ps
-     - +220 ps
-     - +99 ps
+     - 511 ps (+200 ps)
+     - 311 ps (+400 ps)
+     - ``u_ctrl/bist_fail[0]``
+     - top register, 434 ps
+     - +254 ps
+     - +152 ps
    * - ``scan_in*``
      - input
      - 850 ps (0.77)
-     - 786 ps (+64 ps)
-     - 680 ps (+170 ps)
-     - ``u_ctrl/scan_in[5]``
+     - 794 ps (+56 ps)
+     - 667 ps (+183 ps)
+     - ``u_ctrl/scan_in[3]``
      - top port, 293 ps
-     - +169 ps
+     - +171 ps
      - +114 ps
    * - ``scan_out*``
      - output
      - 850 ps (0.77)
-     - 790 ps (+60 ps)
-     - 662 ps (+188 ps)
-     - ``u_ctrl/scan_out[1]``
-     - top port, 318 ps
-     - +191 ps
-     - +141 ps
+     - 808 ps (+42 ps)
+     - 682 ps (+168 ps)
+     - ``u_ctrl/scan_out[7]``
+     - top port, 335 ps
+     - +192 ps
+     - +129 ps
 
 The least margin of each partition in every mode:
 
@@ -618,56 +618,64 @@ The least margin of each partition in every mode:
    * - ``func``
      - ``llc_bank``
      - 1111 ps
-     - setup +18 ps (``scan_out*``), hold +5 ps (``scan_in*``)
-     - setup +81 ps (``scan_out*``), hold +11 ps (``scan_out*``)
+     - setup -67 ps (``bresp_*``), hold +12 ps (``scan_out*``)
+     - setup +81 ps (``scan_in*``), hold -3 ps (``scan_out*``)
    * - ``func``
      - ``llc_ctrl``
      - 1111 ps
-     - setup -48 ps (``wbuf_lines*``), hold +36 ps (``req_valid``)
-     - setup +170 ps (``scan_in*``), hold +2 ps (``req_credit``)
+     - setup -157 ps (``ready``), hold +38 ps (``req_valid``)
+     - setup +109 ps (``ready``), hold +14 ps (``req_credit``)
    * - ``mbist``
      - ``llc_bank``
      - 1111 ps
-     - setup +18 ps (``scan_out*``), hold +5 ps (``scan_in*``)
-     - setup +81 ps (``scan_out*``), hold +11 ps (``scan_out*``)
+     - setup -67 ps (``bresp_*``), hold +12 ps (``scan_out*``)
+     - setup +81 ps (``scan_in*``), hold -3 ps (``scan_out*``)
    * - ``mbist``
      - ``llc_ctrl``
      - 1111 ps
-     - setup -48 ps (``wbuf_lines*``), hold +36 ps (``req_valid``)
-     - setup +170 ps (``scan_in*``), hold +2 ps (``req_credit``)
+     - setup -157 ps (``ready``), hold +38 ps (``req_valid``)
+     - setup +109 ps (``ready``), hold +14 ps (``req_credit``)
    * - ``shift``
      - ``llc_bank``
      - 10000 ps
-     - setup +2264 ps (``scan_out*``), hold +5 ps (``scan_in*``)
-     - setup +2327 ps (``scan_out*``), hold +11 ps (``scan_out*``)
+     - setup +2274 ps (``scan_in*``), hold +12 ps (``scan_out*``)
+     - setup +2327 ps (``scan_in*``), hold -3 ps (``scan_out*``)
    * - ``shift``
      - ``llc_ctrl``
      - 10000 ps
-     - setup +2775 ps (``req_valid``), hold +36 ps (``req_valid``)
-     - setup +2883 ps (``req_valid``), hold +2 ps (``req_credit``)
+     - setup +2767 ps (``req_valid``), hold +38 ps (``req_valid``)
+     - setup +2886 ps (``req_valid``), hold +14 ps (``req_credit``)
 
 .. End of the written tables
 
-On these layouts ``make check-budgets`` fails on one group, in ``func`` and ``mbist`` alike,
-although every flat path meets timing (the flat run's worst setup slack is 58.8 ps at SS and its
-worst hold slack 9.3 ps at FF). The write buffer state into control (``wbuf_lines``,
-``wbuf_head_full``) uses 618 ps of its 570 ps at SS. The top derives it from ``u_wbuf.head_q``
-through two OA222 gates and an AO331, and this layout spends 595 ps from that register's clock
-pin to control's pin, 90 ps more than the layout on which the 570 ps were set. Of that, the AO331
-takes 119 ps and a pair of inverters that the timing repair put ahead of it 106 ps. Control spends
-120 ps behind the pin, in its input buffer and two hold buffers, and the flat path keeps 322 ps of
-slack.
+On these layouts ``make check-budgets`` fails on five groups, although every flat path meets
+timing (the flat run's worst setup slack is 42.1 ps at SS and its worst hold slack 11.7 ps at FF):
 
-The other groups that overran before now pass. Control's query outputs use 619 ps of 620 ps, the
-banks' responses 769 ps of 790 ps, and the banks' scan inputs keep 5 ps of hold beyond their
-minimum delay of -25 ps at SS and 15 ps at FF. The query outputs are the closest of the rest, and
-``req_credit`` keeps only 2 ps of hold at FF. In ``shift`` every group passes, since the delays
-grow with the period.
+* control's ``ready`` uses 557 ps of its 400 ps at SS. The top's path from it runs to the
+  register block's ``u_cfg.ready_q`` in the north band as well as to the ``wdat_ready`` register, and
+  keeps 313 ps of flat slack;
+* control's query outputs use 700 ps of 680 ps;
+* the banks' responses use 857 ps of 790 ps, through the top's hold buffers on the way to the
+  return select;
+* the banks' write bus uses 849 ps of 811 ps, from the write buffer's select register through a
+  buffer with 42 loads and eight inverters;
+* a bank's scan output needs 2.8 ps of hold at FF below its minimum output delay of 0.
 
-The write buffer state's budget is left as it is. It must be settled between the two levels before
-the budgets are handed on, either in the top (a register on the state, or a faster gate in place
-of the inverter pair and the AO331) or by moving more of the share from control, which registers
-the state at once.
+The write buffer state into control, which overran at b6c443a, now keeps its 680 ps. In ``shift``
+only the scan output's hold fails, since the delays grow with the period.
+
+The cause is the top's flow, not the shares. The top was laid out on the partitions' real timing
+views, and its repair stopped wherever the whole path had slack, so it used whatever a partition
+left over behind a port; every overrun above has slack inside the partition. Each time the top is
+laid out again the overruns move, as the query outputs did after their move from 620 to 680 ps.
+The top therefore now lays out on budget views of the partitions (``scripts/budget_view.py``):
+each partition writes the worst setup and hold slack of every port against its budget in the
+session that writes its view, and the top's flow reads a copy of the view in which each port's
+arcs move by that slack (setup and clock-to-output arcs later at SS, hold arcs later and
+clock-to-output arcs earlier at FF). The top then sees each partition spend exactly its share,
+and the flow's own slack, on which the hand-off stops, is the budget check. The top's sign-off,
+flat timing and hand-off read the real views. The run record Budget views gives the trial on the
+partitions of the run at 9a07903.
 
 How the budgets were settled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,7 +700,7 @@ finds every register that a port reaches directly (the first behind an input and
 an output) and fails when one of them stands further from the mean than the 35 ps of setup
 uncertainty that the constraints set aside at every clock. The top is read with the partitions'
 timing views, so its figures count only its own registers. On the layouts of the make signoff run
-at b6c443a it gives:
+at 9a07903 it gives:
 
 .. list-table::
    :header-rows: 1
@@ -707,22 +715,19 @@ at b6c443a it gives:
      - +14.3 ps, +15.5 ps
    * - ``llc_ctrl``
      - 1,054
-     - 143.3 ps, 84.7 ps
-     - -3.6 ps, -4.6 ps
+     - 146.2 ps, 85.0 ps
+     - -5.2 ps, -5.4 ps
    * - ``llc_slice``, ``clk``
-     - 1,318
-     - 424.8 ps, 268.8 ps
-     - +38.4 ps, +45.7 ps
+     - 1,320
+     - 459.1 ps, 290.4 ps
+     - -20.1 ps, +19.4 ps
    * - ``llc_slice``, ``cfg_clk``
      - 56
-     - 68.0 ps, 38.6 ps
-     - +0.9 ps, +0.9 ps
+     - 61.4 ps, 35.3 ps
+     - -2.4 ps, -1.9 ps
 
-The partitions pass. The bank's furthest register is a BIST compare register and control's a
-credit counter, both behind ``rst_n``. The top fails at both corners. Its ring output registers
-(``u_ring.stage2_q``) are clocked up to 38.4 ps after the mean at SS and 45.7 ps at FF, and 65 of
-its 1,318 port registers at SS and 445 at FF stand more than 35 ps from the mean, all of them on
-the ring, query and scan ports. A late output register spends the excess out of the share outside
-the slice. The ring's paths across the seam are timed with the trees themselves in Chip
-integration (section Abutment) and keep their margins, but the top's tree must be balanced again
-before the budgets at these ports stand as derived.
+Every level passes. The bank's furthest register is a BIST compare register and control's a
+request register, both behind an input. At the top the furthest are a response register at SS
+(``u_return.rsp_data_q[183]``) and a ring register at FF (``u_ring.stage2_q[3]``). In the run at
+b6c443a the top's ring output registers stood up to 38.4 ps (SS) and 45.7 ps (FF) from the mean;
+the top laid out again on control's new views and with its timing ECO no longer does.

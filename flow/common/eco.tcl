@@ -21,11 +21,18 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
+# A level may also keep a setup margin (ECO_SETUP_MARGIN, ps) in the
+# setup repair and against the hold repair, where the routed ECO reads
+# setup worse than the repair's estimate.
+set setup_margin 0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
 set wire_bound {}
 if {[info exists ::env(ECO_MAX_WIRE_LENGTH)]} {
   set wire_bound [list -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)]
 }
-puts "ECO: hold margin $hold_margin ps, wire bound [expr {[llength $wire_bound] ? "[lindex $wire_bound 1] um" : "none"}]"
+puts "ECO: hold margin $hold_margin ps, setup margin $setup_margin ps, wire bound [expr {[llength $wire_bound] ? "[lindex $wire_bound 1] um" : "none"}]"
 # The level's barred cells stay barred, as in the flow's own repairs.
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
@@ -43,8 +50,8 @@ repair_design {*}$wire_bound
 if {[llength $held]} {
   set_case_analysis 0 $held
 }
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -20,6 +20,22 @@ read_spef $::env(SPEF_IN)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIB)
+
+# The worst setup and hold slack at each port against its budget, from
+# which the top's flow derives the budget view (scripts/budget_view.py).
+# A port without a timed path (INF) is written as such.
+if {[info exists ::env(VIEW_SLACK)]} {
+  set out [open $::env(VIEW_SLACK) w]
+  puts $out "# [file tail $::env(VIEW_LIB)]: worst slack at each port in ps, written by write_views.tcl"
+  puts $out "port\tdirection\tslack_max\tslack_min"
+  set rows {}
+  foreach port [get_ports *] {
+    lappend rows [join [list [get_full_name $port] [get_property $port direction] \
+      [get_property $port slack_max] [get_property $port slack_min]] "\t"]
+  }
+  puts $out [join [lsort $rows] "\n"]
+  close $out
+}
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }

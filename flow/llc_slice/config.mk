@@ -14,16 +14,20 @@ export SDC_FILE = $(PROJECT_DIR)/flow/constraints/llc_slice.sdc
 # timing views and layouts that their own runs hand off.
 BANK_VIEWS ?= $(PROJECT_DIR)/build/llc_bank/final
 CTRL_VIEWS ?= $(PROJECT_DIR)/build/llc_ctrl/final
+# The layout reads each partition's budget views, in which every port's arcs
+# are moved by the partition's slack there against its budget, so that the
+# top's repair keeps to its own share of each path (doc/budgets.rst). The
+# top's sign-off, flat timing and hand-off read the real views.
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/llc_bank.lef $(CTRL_VIEWS)/llc_ctrl.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/llc_bank_slow.lib $(CTRL_VIEWS)/llc_ctrl_slow.lib
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/llc_bank_slow_budget.lib $(CTRL_VIEWS)/llc_ctrl_slow_budget.lib
 export ADDITIONAL_GDS ?= $(BANK_VIEWS)/final.gds $(CTRL_VIEWS)/final.gds
 
 # Libraries
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_slow.lib $(CTRL_VIEWS)/llc_ctrl_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_fast.lib $(CTRL_VIEWS)/llc_ctrl_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_slow_budget.lib $(CTRL_VIEWS)/llc_ctrl_slow_budget.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llc_bank_fast_budget.lib $(CTRL_VIEWS)/llc_ctrl_fast_budget.lib
 
 # The platform sets its own list after this file is read, so it is forced
 # here. DFFHQx4 has no scan twin, and SDFH stays free for sizing the scan

@@ -14,8 +14,8 @@ slice_make = $(call flow_make,llc_slice) PRE_FLOORPLAN_TCL=$(SLICE_TOOL_SETTINGS
 # The folders are those of config.mk, where a stand-in may replace them.
 BANK_VIEWS ?= $(PROJECT_DIR)/build/llc_bank/final
 CTRL_VIEWS ?= $(PROJECT_DIR)/build/llc_ctrl/final
-SLICE_VIEWS = $(addprefix $(BANK_VIEWS)/,llc_bank.lef llc_bank_slow.lib llc_bank_fast.lib) \
-	$(addprefix $(CTRL_VIEWS)/,llc_ctrl.lef llc_ctrl_slow.lib llc_ctrl_fast.lib)
+SLICE_VIEWS = $(addprefix $(BANK_VIEWS)/,llc_bank.lef llc_bank_slow_budget.lib llc_bank_fast_budget.lib) \
+	$(addprefix $(CTRL_VIEWS)/,llc_ctrl.lef llc_ctrl_slow_budget.lib llc_ctrl_fast_budget.lib)
 SLICE_VIEWS_SUM = $(SLICE_RESULTS)/partition_views.md5
 
 .PHONY: synth-llc_slice floorplan-llc_slice place-llc_slice cts-llc_slice route-llc_slice gds-llc_slice clean-llc_slice
@@ -53,14 +53,17 @@ route-llc_slice: cts-llc_slice
 # 200 um wire, which the flow's timer read as 0.165 ns and OpenROAD's as
 # 0.314 ns on the same extraction: the flow's timer reads the far end of a
 # long resistive wire too kindly. The ECO therefore also buffers signal
-# wires longer than 150 um, ten nets on that layout. The layout stops where
+# wires longer than 150 um, ten nets on that layout. On the partitions'
+# budget views the routed ECO read setup 5.6 ps worse than the repair's
+# estimate after eight hold buffers on the input qry_rsp[2] (-5.5 ps), so
+# the ECO keeps 10 ps of setup margin in both repairs. The layout stops where
 # the flow's own timing of that stage is negative. The files that sign-off
 # reads are copied to final/ only when they change, and final/stage names
 # the stage.
 SLICE_STAGE = 7_eco
 gds-llc_slice: route-llc_slice
 	$(slice_make) final-report final-gds finish-views \
-	  $(if $(filter 7_eco,$(SLICE_STAGE)),eco ECO_HOLD_MARGIN=20 ECO_MAX_WIRE_LENGTH=150)
+	  $(if $(filter 7_eco,$(SLICE_STAGE)),eco ECO_HOLD_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_MAX_WIRE_LENGTH=150)
 	klayout -zz -r $(PROJECT_DIR)/flow/llc_slice/single_cells.py \
 	  -rd in_file=$(SLICE_RESULTS)/$(SLICE_STAGE).gds -rd out_file=$(SLICE_RESULTS)/$(SLICE_STAGE)_single.gds
 	python3 $(PROJECT_DIR)/scripts/flow_slack.py $(SLICE_REPORTS)/timing_$(SLICE_STAGE).rpt

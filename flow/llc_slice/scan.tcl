@@ -134,3 +134,23 @@ while {$y < $top} {
   incr repeaters
 }
 puts "Scan enable tree: [llength [dict get $bands north]] flops in the north band, [llength [dict get $bands south]] in the south band on $repeaters repeaters"
+
+# Port buffers stay. Sign-off wants a buffer between each port and the logic
+# behind it, and under the partitions' budget views the timing repair after
+# placement removed those of qry_credit and qry_rsp_valid. The buffers that
+# the flow put on the ports are kept from removal and resizing from here on.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Port buffers kept from removal: $kept"
