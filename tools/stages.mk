@@ -123,7 +123,8 @@ eco: $(RESULTS_DIR)/7_eco.gds $(REPORTS_DIR)/timing_7_eco.rpt $(REPORTS_DIR)/7_e
 HANDOFF_DIR = $(WORK_HOME)/final
 HANDOFF_STAGE ?= 6_final
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/, synth.v final.def final.gds final.v scan_chains.tsv \
-	$(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_typical.lib $(DESIGN_NAME)_fast.lib)
+	$(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_typical.lib $(DESIGN_NAME)_fast.lib \
+	$(DESIGN_NAME)_slow_budget.lib $(DESIGN_NAME)_fast_budget.lib)
 
 $(HANDOFF_DIR)/stage: FORCE
 	mkdir -p $(HANDOFF_DIR)
@@ -145,14 +146,22 @@ $(HANDOFF_DIR)/final.v: $(RESULTS_DIR)/$(HANDOFF_STAGE).v $(HANDOFF_DIR)/stage
 # Timing views, one session a corner, and the abstract with the slow one
 VIEW_INPUTS = $(RESULTS_DIR)/$(HANDOFF_STAGE).odb $(HANDOFF_DIR)/stage $(SDC_FILE) $(COMMON_DIR)/write_views.tcl
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_DIR)/$(DESIGN_NAME).lef &: $(VIEW_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_slow_slack.tsv $(HANDOFF_DIR)/$(DESIGN_NAME).lef &: $(VIEW_INPUTS)
 	VIEW_CORNER=slow VIEW_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib VIEW_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
-	  LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
+	  VIEW_SLACK=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow_slack.tsv LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
 	  $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl > $(LOG_DIR)/views_slow.log 2>&1
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib: $(VIEW_INPUTS)
-	VIEW_CORNER=fast VIEW_LIB=$@ LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_fast_slack.tsv &: $(VIEW_INPUTS)
+	VIEW_CORNER=fast VIEW_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib VIEW_SLACK=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast_slack.tsv \
+	  LAYOUT_IN=$< SPEF_IN=$(RESULTS_DIR)/$(HANDOFF_STAGE).spef \
 	  $(OPENROAD_CMD) -no_splash $(COMMON_DIR)/write_views.tcl > $(LOG_DIR)/views_fast.log 2>&1
+
+# Budget views, which the top's layout reads in place of the views above:
+# each port's arcs moved by the partition's slack there against its budget
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%_budget.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%_slack.tsv \
+		$(PROJECT_DIR)/scripts/budget_view.py
+	python3 $(PROJECT_DIR)/scripts/budget_view.py --corner $* $(HANDOFF_DIR)/$(DESIGN_NAME)_$*.lib \
+	  $(HANDOFF_DIR)/$(DESIGN_NAME)_$*_slack.tsv $@
 
 # The typical view serves the top's power and corner checks, which read
 # every macro at TT.
