@@ -66,7 +66,21 @@ On the last trial's top, with the run's partitions:
 * the top's cells: 25,521 (9,342 synthesized, 5,623 hold buffers), against 29,218 and 9,482 in
   the run at 9a07903; the slice 136,488.
 
-Not yet run: the top's whole sign-off on this layout (drc, lvs, ir, routing, mutants and the rest),
-its own scripts apart from those above, and a ``make signoff`` from a fresh clone with these
-changes. The top's setup margin on the budget views is 0.2 ps in the flow's report, and the port
-skew at FF is 2 ps inside its limit; both are thin.
+* ``make check-targets`` on all three levels: no violation (the top's SLVT share 18.4%, up from
+  9.3%, and 10.8% over the slice, against 32%); ``make check-floorplan-llc_slice``,
+  ``make check-scan-shift-routed-llc_slice`` (90 chains), ``make check-xcheck`` and
+  ``make check-bist-netlist`` pass; ``make handoff HANDOFF_LAYOUTS=`` passes with the chain
+  tracer of 949e864 (288 ring pin pairs line up);
+* ``make check-session-ir-llc_slice``, with the partitions' sessions run again: every case within
+  2% (6.47 and 6.86 mV at most in a BIST session, 11.50 and 12.20 mV at the workload);
+* the top's whole sign-off, ``signoff run signoff/llc_slice.toml -j 8`` without ``--record``, at
+  the lowest priority beside the landing checks: 28 checks pass, among them ``drc`` (593 windows),
+  ``lvs``, ``routing``, ``ir`` (1.76% on VDD, 1.88% on VSS), ``mutants`` (29 of 30, 20 of 20),
+  ``slack`` (+22.7 ps, +17.3 ps), ``electrical``, ``clocks``, ``levels`` and ``goals``. Its
+  ``record`` check fails, as it must on a new layout read without ``--record``: the top's cell
+  area is 3,547.6 um2 against the 3,829.4 um2 that the run at 9a07903 recorded (the bound is
+  76.6 um2). So that run gave SIGNOFF FAIL on ``record`` alone.
+
+Not yet run: a ``make signoff`` from a fresh clone with these changes, which would record the new
+figures and run every own script on one build. The top's setup margin on the budget views is
+0.2 ps in the flow's report, and the port skew at FF is 2 ps inside its limit; both are thin.

@@ -100,8 +100,10 @@ Open:
   the top now lays out on budget views of the partitions (`scripts/budget_view.py`), keeps the
   buffers that the flow put on its ports, and its ECO keeps 10 ps of setup margin. Laid out so on
   the run's partitions, the top passes the budget check, flat timing (+20.7 ps, +11.7 ps), its port
-  skew check and sign-off's `slack`, `electrical` and `clocks` (+22.7 ps, +17.3 ps), with 25,521
-  cells instead of 29,218 (`runs/budget-views.rst`). Its flow slack on the budget views is only
+  skew and drop checks, and 28 checks of its whole sign-off, `drc`, `lvs`, `ir` and `slack`
+  (+22.7 ps, +17.3 ps) among them; only `record` failed there, since the new layout's cell area
+  differs from the one recorded. It has 25,521 cells instead of 29,218
+  (`runs/budget-views.rst`). Its flow slack on the budget views is only
   +0.2 ps and its port skew at FF 33.0 ps of 35. No `make signoff` has run with these changes, so
   HEAD is not the signed-off release;
 * the cell count, 18% over the planned 119,000 in the run (140,185). The top held 9,482 hold
