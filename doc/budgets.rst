@@ -672,8 +672,11 @@ The top therefore now lays out on budget views of the partitions (``scripts/budg
 each partition writes the worst setup and hold slack of every port against its budget in the
 session that writes its view, and the top's flow reads a copy of the view in which each port's
 arcs move by that slack (setup and clock-to-output arcs later at SS, hold arcs later and
-clock-to-output arcs earlier at FF). The top then sees each partition spend exactly its share,
-and the flow's own slack, on which the hand-off stops, is the budget check. The top's sign-off,
+clock-to-output arcs earlier at FF). The top then sees each partition spend its share, and the
+flow's own slack, on which the hand-off stops, stands in for the budget check during layout. The
+two measures differ in detail: the budget check counts from the mean clock arrival at a
+partition's registers, the budget view from the register that the partition's constraints take
+as reference, so ``make check-budgets`` still judges the result. The top's sign-off,
 flat timing and hand-off read the real views. The run record Budget views gives the trial on the
 partitions of the run at 9a07903.
 

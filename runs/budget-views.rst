@@ -54,7 +54,10 @@ real views (``signoff run signoff/llc_slice.toml --only parasitics,slack,electri
   own timing had read +0.1 ps. The layout stopped at the flow's slack gate, as it should.
 * Setup margin. The ECO now keeps a setup margin in both its setup and its hold repair
   (``ECO_SETUP_MARGIN``, 10 ps at the top, 0 in the bank, whose ECO is unchanged). The top's
-  handed-off stage then reads +0.2 ps of setup on the budget views.
+  handed-off stage then reads +0.2 ps of setup on the budget views. The setup repair did not
+  reach the 10 ps (+0.4 ps in the ECO's own timing); what the margin changed is that the hold
+  repair no longer takes setup below it, so the ECO's hold target of 20 ps in the flow's view is
+  not met everywhere: the stage reads +19.5 ps of hold, and sign-off +17.3 ps.
 
 On the last trial's top, with the run's partitions:
 

@@ -12,9 +12,13 @@ exactly its share.
 * slow view (setup): an input's setup arcs rise by its setup slack, and an
   output's clock-to-output arcs rise by its setup slack;
 * fast view (hold): an input's hold arcs rise by its hold slack, and an
-  output's clock-to-output arcs fall by its hold slack, to no less than 0.
+  output's clock-to-output arcs fall by its hold slack, to no less than 0
+  (the script prints how many values were held at 0, since there the view
+  is kinder than the budget).
 
-A negative slack moves nothing (the partition then fails its own sign-off).
+A negative slack moves nothing: the top then sees the partition's real
+timing there, which is later than its budget, rather than a view that would
+give the top the partition's overrun as well.
 The top's sign-off, flat timing and hand-off read the real views.
 
     budget_view.py --corner slow|fast VIEW SLACKS OUT
@@ -69,26 +73,34 @@ def read_slacks(path):
 
 
 def shift_values(text, amount):
-    """The numbers of one values(...) statement, each moved by amount"""
+    """The numbers of one values(...) line, each moved by amount, and how
+    many of them a downward move would have taken below 0 and were held at 0"""
+    clamped = 0
+
     def moved(match):
+        nonlocal clamped
         numbers = []
         for item in match.group(1).split(","):
             value = float(item) + amount
-            numbers.append(f"{max(value, 0.0) if amount < 0 else value:.2f}")
+            if value < 0 and amount < 0:
+                clamped += 1
+                value = 0.0
+            numbers.append(f"{value:.2f}")
         return '"' + ",".join(numbers) + '"'
-    return re.sub(r'"([^"]*)"', moved, text)
+    return re.sub(r'"([^"]*)"', moved, text), clamped
 
 
 def budget_view(lines, slacks, corner):
-    """The view's lines with the arcs moved, and a count of moved arcs by kind"""
+    """The view's lines with the arcs moved, a count of moved tables by kind,
+    and the number of values held at 0"""
     rules = MOVED[corner]
     out = []
     pin = direction = timing_type = table = None
     amount = 0.0
     depth = 0
     pin_depth = timing_depth = table_depth = None
-    seen = set()
     counts = {}
+    clamped = 0
     in_values = False
     for line in lines:
         stripped = line.strip()
@@ -110,14 +122,14 @@ def budget_view(lines, slacks, corner):
                 column, _, sign = rule
                 if pin not in slacks:
                     raise ViewError(f"port {pin} has an arc to move and no slack")
-                seen.add(pin)
                 slack = slacks[pin][column]
                 if slack is not None and slack > 0:
                     amount = sign * slack
                     counts[(direction, timing_type)] = counts.get((direction, timing_type), 0) + 1
         if stripped.startswith("values(") or in_values:
             if amount:
-                line = shift_values(line, amount)
+                line, held = shift_values(line, amount)
+                clamped += held
             in_values = not stripped.endswith(");")
         out.append(line)
         depth += line.count("{") - line.count("}")
@@ -135,7 +147,7 @@ def budget_view(lines, slacks, corner):
         raise ViewError(f"the slack table names ports that the view lacks: {' '.join(unknown[:5])}")
     if not counts:
         raise ViewError("no arc was moved")
-    return out, counts
+    return out, counts, clamped
 
 
 def _pins(lines):
@@ -152,7 +164,7 @@ def main():
     try:
         lines = Path(args.view).read_text().splitlines()
         slacks = read_slacks(args.slacks)
-        out, counts = budget_view(lines, slacks, args.corner)
+        out, counts, clamped = budget_view(lines, slacks, args.corner)
     except (OSError, ViewError) as error:
         print(f"FAIL budget view of {args.view}: {error}")
         return 1
@@ -160,7 +172,7 @@ def main():
               f"{Path(args.view).name} and {Path(args.slacks).name}: each port's arcs moved by its slack */")
     Path(args.out).write_text(header + "\n" + "\n".join(out) + "\n")
     moved = ", ".join(f"{count} {kind} tables of {direction}s" for (direction, kind), count in sorted(counts.items()))
-    print(f"{Path(args.out).name}: {moved}")
+    print(f"{Path(args.out).name}: {moved}; {clamped} values held at 0 where the move would take them below")
     return 0
 
 

@@ -22,8 +22,10 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
 # A level may also keep a setup margin (ECO_SETUP_MARGIN, ps) in the
-# setup repair and against the hold repair, where the routed ECO reads
-# setup worse than the repair's estimate.
+# setup repair, and the hold repair then stops short of taking setup below
+# it, where the flow's report of the stage reads setup worse than this
+# session does after its own extraction. The hold margin is then not met
+# where setup blocks it.
 set setup_margin 0
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)

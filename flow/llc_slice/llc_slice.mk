@@ -54,9 +54,10 @@ route-llc_slice: cts-llc_slice
 # 0.314 ns on the same extraction: the flow's timer reads the far end of a
 # long resistive wire too kindly. The ECO therefore also buffers signal
 # wires longer than 150 um, ten nets on that layout. On the partitions'
-# budget views the routed ECO read setup 5.6 ps worse than the repair's
-# estimate after eight hold buffers on the input qry_rsp[2] (-5.5 ps), so
-# the ECO keeps 10 ps of setup margin in both repairs. The layout stops where
+# budget views the ECO's hold repair put eight hold buffers on the input
+# qry_rsp[2], and the flow's report of the stage read -5.5 ps of setup there
+# where the ECO's own timing after extraction read +0.1 ps, so the ECO keeps
+# 10 ps of setup margin in both repairs. The layout stops where
 # the flow's own timing of that stage is negative. The files that sign-off
 # reads are copied to final/ only when they change, and final/stage names
 # the stage.

@@ -153,4 +153,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
+if {$kept == 0} {
+  error "scan.tcl: no port buffer found to keep; the flow's port buffers are named input* and output*"
+}
 puts "Port buffers kept from removal: $kept"
