@@ -98,7 +98,8 @@ Open:
 * one `make signoff` in which every own script passes as well. In the run at 9a07903 the budget
   check and the hand-off failed (above). The hand-off's tracer is fixed (949e864). For the budgets,
   the top now lays out on budget views of the partitions (`scripts/budget_view.py`), keeps the
-  buffers that the flow put on its ports, and its ECO keeps 10 ps of setup margin. Laid out so on
+  buffers that the flow put on its ports, and its ECO keeps 10 ps of setup margin, to which its
+  20 ps hold target now yields (the trial reads +19.5 ps of hold in the flow). Laid out so on
   the run's partitions, the top passes the budget check, flat timing (+20.7 ps, +11.7 ps), its port
   skew and drop checks, and 28 checks of its whole sign-off, `drc`, `lvs`, `ir` and `slack`
   (+22.7 ps, +17.3 ps) among them; only `record` failed there, since the new layout's cell area
@@ -119,9 +120,9 @@ command draws, not on the whole die; the bench judges no output during scan shif
 clock edges after it, since the port registers then carry chain data; the BIST runs on the
 routed netlists have no delays; and the top's setup margin on the partitions' views is +29.1 ps.
 
-The landing checks (`.ci/run`) gave 19 passed and 0 failed in a clean clone at ad11ab6 with an
-empty HOME, in 699 s of wall time (6,166 s of processor time), beside a sign-off run at the lowest
-priority; the partitions' routing and the routed checks run in `make signoff`. In the run at
+The landing checks (`.ci/run`) gave 19 passed and 0 failed in a clean clone at e85f6ce with an
+empty HOME, in 746 s of wall time (6,565 s of processor time), alone on the machine; at ad11ab6
+they gave the same in 699 s. The partitions' routing and the routed checks run in `make signoff`. In the run at
 9a07903, `make check-faults` caught 12 of 12 fault cases on the run's build.
 
 ## Layout of the repository
