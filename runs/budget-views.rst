@@ -76,7 +76,7 @@ On the last trial's top, with the run's partitions:
   tracer of 949e864 (288 ring pin pairs line up);
 * ``make check-session-ir-llc_slice``, with the partitions' sessions run again: every case within
   2% (6.47 and 6.86 mV at most in a BIST session, 11.50 and 12.20 mV at the workload);
-* the top's whole sign-off, ``signoff run signoff/llc_slice.toml -j 8`` without ``--record``, at
+* the top's whole sign-off (verdict lines in ``runs/excerpts/llc_slice_budget_views.txt``), ``signoff run signoff/llc_slice.toml -j 8`` without ``--record``, at
   the lowest priority beside the landing checks: 28 checks pass, among them ``drc`` (593 windows),
   ``lvs``, ``routing``, ``ir`` (1.76% on VDD, 1.88% on VSS), ``mutants`` (29 of 30, 20 of 20),
   ``slack`` (+22.7 ps, +17.3 ps), ``electrical``, ``clocks``, ``levels`` and ``goals``. Its
