@@ -130,6 +130,17 @@ report-cells:
 check-cell-count-faults:
 	python3 tests/checks/cell_count_faults.py
 
+# Where the top's hold buffers stand, by the paths that they serve, on sign-off's
+# parasitics and the partitions' real views: a report for the plan, not a check.
+# HOLD_TABLES=DIR also writes its tables there.
+.PHONY: report-hold check-hold-trace-faults
+report-hold:
+	python3 scripts/hold_trace.py llc_slice $(if $(HOLD_TABLES),--rst $(HOLD_TABLES))
+
+# The hold trace's report reader on small made-up reports, whole and cut
+check-hold-trace-faults:
+	python3 tests/checks/hold_trace_faults.py
+
 # Pictures of the routed levels from their DEFs, supply wires left out: the
 # README's small one of the slice and larger ones of every level
 FIGURES = doc/figures
