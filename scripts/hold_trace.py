@@ -33,6 +33,10 @@ HOLD = re.compile(r"^hold\d+$")
 PARTITION = re.compile(r"^u_(bank\d+|ctrl)$")
 POINT = re.compile(r"^\s*(-?\d+\.\d)\s+(-?\d+\.\d)\s+[v^]\s+(\S+)")
 BIT = re.compile(r"\[\d+\]")
+# Slack that a path would have without its hold buffers: the checks' own
+# uncertainty is already in it, the flow's repair keeps 10 ps beyond and the
+# top's ECO 20 ps
+BINS = [(0.0, "below 0 ps"), (10.0, "0 to 10 ps"), (20.0, "10 to 20 ps"), (float("inf"), "20 ps and more")]
 SLACK = re.compile(r"^\s*(-?\d+\.\d)\s+slack \((MET|VIOLATED)\)")
 
 
@@ -151,6 +155,7 @@ def main():
             runs = {view: pool.submit(session, level, *view, netlist, work) for view in ORDER}
             reports = {view: future.result() for view, future in runs.items()}
         owner = {}
+        bins = defaultdict(int)
         rows = defaultdict(lambda: {"buffers": 0, "endpoints": 0, "slack": None, "without": None, "view": None})
         for view in ORDER:
             paths, _, seconds = reports[view]
@@ -172,6 +177,7 @@ def main():
                 row["buffers"] += len(new)
                 row["endpoints"] += 1
                 without = slack - sum(delay for delay, _ in on_path)
+                bins[next(label for bound, label in BINS if without < bound)] += len(new)
                 row["slack"] = slack if row["slack"] is None else min(row["slack"], slack)
                 row["without"] = without if row["without"] is None else min(row["without"], without)
         offsets, skipped = clock_offsets(reports[("func", "fast")][1])
@@ -188,13 +194,17 @@ def main():
     header = ["from", "to", "first seen", "hold buffers", "endpoints", "worst slack", "less buffers"]
     print()
     print(text_table(table, header))
+    margins = [[label, f"{bins[label]:,}"] for _, label in BINS]
+    margin_header = ["slack less the path's hold buffers", "hold buffers"]
+    print()
+    print(text_table(margins, margin_header, left=1))
     clocks = [[group, f"{len(values):,}", f"{sum(v[0] for v in values) / len(values):+.1f}",
                f"{max(v[0] for v in values):+.1f}", f"{sum(v[1] for v in values) / len(values):.1f}",
                f"{sum(v[2] for v in values) / len(values):.1f}"]
               for group, values in sorted(offsets.items(), key=lambda item: -len(item[1]))]
     clock_header = ["inputs (func FF)", "endpoints", "capture - reference", "latest", "uncertainty", "hold time"]
     print()
-    print(text_table(clocks, clock_header))
+    print(text_table(clocks, clock_header, left=1))
     print(f"({skipped:,} paths from input ports end at no register clock pin, such as a partition's, "
           "and are left out of this table)")
     if foreign:
@@ -205,14 +215,15 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         note = f".. Written by scripts/hold_trace.py from {netlist.relative_to(PROJECT)}; do not edit.\n\n"
         (folder / "hold_buffers.rst").write_text(note + rst_table(table, header) + "\n")
+        (folder / "hold_margins.rst").write_text(note + rst_table(margins, margin_header) + "\n")
         (folder / "hold_inputs.rst").write_text(note + rst_table(clocks, clock_header) + "\n")
         print(f"tables written to {folder}")
     return 0
 
 
-def text_table(rows, header):
+def text_table(rows, header, left=3):
     widths = [max(len(str(row[i])) for row in [header, *rows]) for i in range(len(header))]
-    lines = ["  ".join(str(cell).ljust(width) if i < 3 else str(cell).rjust(width)
+    lines = ["  ".join(str(cell).ljust(width) if i < left else str(cell).rjust(width)
                        for i, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in [header, *rows]]
     lines.insert(1, "  ".join("-" * width for width in widths))
     return "\n".join(lines)
