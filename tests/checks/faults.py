@@ -157,12 +157,22 @@ def negative_hold(report):
     return spoiled
 
 
-def tighter_budget(sdc):
-    # The command bus given 600 ps outside the bank, less than the flat timing uses at SS
+def tighter_budget(sdc, used):
+    # The command bus given 50 ps less outside the bank than the flat timing uses there at SS
     line = "input_budget [get_ports cmd_*] 811"
     if line not in sdc:
         raise SystemExit("no command bus budget in the bank's constraints")
-    return sdc.replace(line, "input_budget [get_ports cmd_*] 600")
+    budget = int(used) - 50
+    return sdc.replace(line, f"input_budget [get_ports cmd_*] {budget}"), budget
+
+
+def command_bus_use(output):
+    """What the flat timing uses outside the bank on its command inputs at SS in func, from the
+    budget check's own table of the real run"""
+    found = re.search(r"^llc_bank in func .*?^\s+cmd_\*\s+input\s+\d+\s+([\d.]+)\s", output, re.M | re.S)
+    if not found:
+        raise SystemExit("the budget check's table gives no use of the bank's command inputs in func")
+    return float(found.group(1))
 
 
 def bench(plusargs):
@@ -266,10 +276,12 @@ def budgets_main(reports):
         print(f"the budget check could not judge the flat timing in {reports}:\n{real_output}")
         return 1
     spoiled = work / "tighter_budget.sdc"
-    spoiled.write_text(tighter_budget((PROJECT / "flow" / "constraints" / "llc_bank.sdc").read_text()))
+    text, budget = tighter_budget((PROJECT / "flow" / "constraints" / "llc_bank.sdc").read_text(),
+                                  command_bus_use(real_output))
+    spoiled.write_text(text)
     checks = [("budgets: command bus budget under the flat timing", command + ["--sdc", f"llc_bank={spoiled}"],
                r"FAIL llc_bank inputs cmd_\*: func slow uses [\d.]+ ps at u_bank\d/cmd_\S+, "
-               r"more than the input delay of 600 ps")]
+               rf"more than the input delay of {budget} ps")]
     return judge(checks, {"budgets": real_output})
 
 
