@@ -335,7 +335,7 @@ clock pin of the top's register or the top's port, to this pin, and the other wa
 
 .. Tables written by scripts/budget_tables.py, not by hand
 
-From the flat timing of the make signoff run at 9a07903, which read these netlists and parasitics:
+From the flat timing of the make signoff run at c257ecf, which read these netlists and parasitics:
 
 * ``llc_bank``: ``build/llc_bank/final/final.v`` with ``build/signoff/llc_bank/parasitics/SS.spef`` (SS) and ``build/signoff/llc_bank/parasitics/FF.spef`` (FF)
 * ``llc_ctrl``: ``build/llc_ctrl/final/final.v`` with ``build/signoff/llc_ctrl/parasitics/SS.spef`` (SS) and ``build/signoff/llc_ctrl/parasitics/FF.spef`` (FF)
@@ -358,84 +358,84 @@ From the flat timing of the make signoff run at 9a07903, which read these netlis
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 581 ps (+19 ps)
-     - 314 ps (+286 ps)
+     - 433 ps (+167 ps)
+     - 263 ps (+337 ps)
      - ``u_bank3/rst_n``
-     - top register, 559 ps
-     - +185 ps
-     - +113 ps
+     - top register, 418 ps
+     - +168 ps
+     - +99 ps
    * - ``cmd_*``
      - input
      - 811 ps (0.73)
-     - 685 ps (+126 ps)
-     - 355 ps (+456 ps)
-     - ``u_bank0/cmd_src[5]``
-     - ``u_ctrl``, 479 ps
-     - +121 ps
-     - +60 ps
+     - 547 ps (+264 ps)
+     - 297 ps (+514 ps)
+     - ``u_bank3/cmd_addr[9]``
+     - ``u_ctrl``, 303 ps
+     - +135 ps
+     - +72 ps
    * - ``sts_*``
      - output
      - 761 ps (0.68)
-     - 517 ps (+244 ps)
-     - 279 ps (+482 ps)
-     - ``u_bank0/sts_hit``
-     - ``u_ctrl``, 321 ps
-     - +97 ps
-     - +49 ps
+     - 473 ps (+288 ps)
+     - 262 ps (+499 ps)
+     - ``u_bank3/sts_tag[10]``
+     - ``u_ctrl``, 213 ps
+     - +141 ps
+     - +75 ps
    * - ``bresp_*``
      - output
      - 790 ps (0.71)
-     - 857 ps (-67 ps)
-     - 483 ps (+307 ps)
+     - 732 ps (+58 ps)
+     - 407 ps (+383 ps)
      - ``u_bank0/bresp_valid``
-     - top register, 776 ps
-     - +99 ps
-     - +42 ps
+     - top register, 668 ps
+     - +160 ps
+     - +91 ps
    * - ``wbus_*``
      - input
      - 811 ps (0.73)
-     - 849 ps (-38 ps)
-     - 494 ps (+317 ps)
-     - ``u_bank3/wbus_be[3]``
-     - top register, 821 ps
-     - +120 ps
-     - +66 ps
+     - 677 ps (+134 ps)
+     - 408 ps (+403 ps)
+     - ``u_bank3/wbus_data[60]``
+     - top register, 658 ps
+     - +49 ps
+     - +18 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 621 ps (+190 ps)
-     - 350 ps (+461 ps)
-     - ``u_bank3/bist_run``
-     - top register, 587 ps
-     - +107 ps
+     - 564 ps (+247 ps)
+     - 303 ps (+508 ps)
+     - ``u_bank0/bist_check``
+     - top register, 538 ps
+     - +106 ps
      - +69 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 441 ps (+270 ps)
-     - 228 ps (+483 ps)
-     - ``u_bank3/bist_fail[10]``
-     - top register, 377 ps
-     - +58 ps
-     - +11 ps
+     - 455 ps (+256 ps)
+     - 224 ps (+487 ps)
+     - ``u_bank1/bist_fail[11]``
+     - top register, 422 ps
+     - +166 ps
+     - +101 ps
    * - ``scan_in*``
      - input
      - 600 ps (0.54)
-     - 572 ps (+28 ps)
-     - 519 ps (+81 ps)
-     - ``u_bank3/scan_in[3]``
-     - top port, 87 ps
-     - +18 ps
+     - 566 ps (+34 ps)
+     - 499 ps (+101 ps)
+     - ``u_bank3/scan_in[2]``
+     - top port, 82 ps
+     - +33 ps
      - +26 ps
    * - ``scan_out*``
      - output
      - 600 ps (0.54)
-     - 569 ps (+31 ps)
-     - 505 ps (+95 ps)
-     - ``u_bank2/scan_out[1]``
-     - top port, 104 ps
-     - +12 ps
-     - -3 ps
+     - 586 ps (+14 ps)
+     - 520 ps (+80 ps)
+     - ``u_bank3/scan_out[14]``
+     - top port, 115 ps
+     - +38 ps
+     - +25 ps
 
 ``llc_ctrl`` in ``func``:
 
@@ -454,156 +454,156 @@ From the flat timing of the make signoff run at 9a07903, which read these netlis
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 253 ps (+347 ps)
-     - 146 ps (+454 ps)
+     - 419 ps (+181 ps)
+     - 248 ps (+352 ps)
      - ``u_ctrl/rst_n``
-     - top register, 225 ps
-     - +134 ps
-     - +82 ps
+     - top register, 394 ps
+     - +276 ps
+     - +163 ps
    * - ``req_valid``, ``req_addr*``, ``req_pc*``, ``req_op*``, ``req_src*``, ``req_id*``
      - input
      - 300 ps (0.27)
-     - 233 ps (+67 ps)
-     - 114 ps (+186 ps)
-     - ``u_ctrl/req_id[19]``
-     - top register, 211 ps
-     - +38 ps
-     - +19 ps
+     - 164 ps (+136 ps)
+     - 98 ps (+202 ps)
+     - ``u_ctrl/req_addr[39]``
+     - top register, 146 ps
+     - +22 ps
+     - +22 ps
    * - ``req_credit``
      - output
      - 300 ps (0.27)
-     - 122 ps (+178 ps)
-     - 61 ps (+239 ps)
+     - 278 ps (+22 ps)
+     - 124 ps (+176 ps)
      - ``u_ctrl/req_credit``
-     - top register, 72 ps
-     - +52 ps
-     - +14 ps
+     - top register, 225 ps
+     - +193 ps
+     - +70 ps
    * - ``rsp_credit``
      - input
      - 300 ps (0.27)
-     - 214 ps (+86 ps)
-     - 107 ps (+193 ps)
+     - 136 ps (+164 ps)
+     - 88 ps (+212 ps)
      - ``u_ctrl/rsp_credit``
-     - top register, 192 ps
-     - +97 ps
-     - +44 ps
+     - top register, 120 ps
+     - +43 ps
+     - +32 ps
    * - ``wbuf_lines*``, ``wbuf_head_full``
      - input
      - 680 ps (0.61)
-     - 631 ps (+49 ps)
-     - 329 ps (+351 ps)
+     - 432 ps (+248 ps)
+     - 247 ps (+433 ps)
      - ``u_ctrl/wbuf_head_full``
-     - top register, 594 ps
-     - +58 ps
-     - +30 ps
+     - top register, 398 ps
+     - +74 ps
+     - +48 ps
    * - ``wbuf_pop``, ``wbuf_bank*``
      - output
      - 811 ps (0.73)
-     - 682 ps (+129 ps)
-     - 408 ps (+403 ps)
+     - 515 ps (+296 ps)
+     - 291 ps (+520 ps)
      - ``u_ctrl/wbuf_pop``
-     - ``u_bank0``, 435 ps
-     - +70 ps
-     - +28 ps
+     - ``u_bank0``, 294 ps
+     - +165 ps
+     - +68 ps
    * - ``ready``
      - output
      - 400 ps (0.36)
-     - 557 ps (-157 ps)
-     - 291 ps (+109 ps)
+     - 298 ps (+102 ps)
+     - 132 ps (+268 ps)
      - ``u_ctrl/ready``
-     - top register, 499 ps
-     - +77 ps
-     - +31 ps
+     - top register, 232 ps
+     - +169 ps
+     - +70 ps
    * - ``cmd_*``
      - output
      - 811 ps (0.73)
-     - 740 ps (+71 ps)
-     - 387 ps (+424 ps)
-     - ``u_ctrl/cmd_src[5]``
-     - ``u_bank0``, 479 ps
-     - +81 ps
-     - +47 ps
+     - 598 ps (+213 ps)
+     - 326 ps (+485 ps)
+     - ``u_ctrl/cmd_addr[35]``
+     - ``u_bank3``, 339 ps
+     - +116 ps
+     - +55 ps
    * - ``sts_*``
      - input
      - 711 ps (0.64)
-     - 490 ps (+221 ps)
-     - 258 ps (+453 ps)
-     - ``u_ctrl/sts_hit[0]``
-     - ``u_bank0``, 321 ps
-     - +72 ps
-     - +37 ps
+     - 410 ps (+301 ps)
+     - 235 ps (+476 ps)
+     - ``u_ctrl/sts_parity[0]``
+     - ``u_bank0``, 193 ps
+     - +99 ps
+     - +63 ps
    * - ``qry_valid``, ``qry_kind*``, ``qry_addr*``, ``qry_qid*``
      - output
      - 680 ps (0.61)
-     - 700 ps (-20 ps)
-     - 357 ps (+323 ps)
-     - ``u_ctrl/qry_kind[0]``
-     - top register, 621 ps
-     - +234 ps
-     - +126 ps
+     - 532 ps (+148 ps)
+     - 291 ps (+389 ps)
+     - ``u_ctrl/qry_addr[12]``
+     - top register, 462 ps
+     - +200 ps
+     - +101 ps
    * - ``qry_credit``, ``qry_rsp_valid``, ``qry_rsp*``
      - input
      - 500 ps (0.45)
-     - 420 ps (+80 ps)
-     - 230 ps (+270 ps)
-     - ``u_ctrl/qry_rsp[5]``
-     - top register, 377 ps
-     - +203 ps
-     - +109 ps
+     - 400 ps (+100 ps)
+     - 242 ps (+258 ps)
+     - ``u_ctrl/qry_rsp[2]``
+     - top register, 343 ps
+     - +194 ps
+     - +131 ps
    * - ``err_parity``, ``err_timeout``, ``err_protocol``, ``pred_drops*``
      - output
      - 600 ps (0.54)
-     - 581 ps (+19 ps)
-     - 311 ps (+289 ps)
-     - ``u_ctrl/pred_drops[7]``
-     - top register, 504 ps
-     - +226 ps
-     - +135 ps
+     - 441 ps (+159 ps)
+     - 246 ps (+354 ps)
+     - ``u_ctrl/pred_drops[8]``
+     - top register, 376 ps
+     - +186 ps
+     - +101 ps
    * - ``err_clear``
      - input
      - 600 ps (0.54)
-     - 522 ps (+78 ps)
-     - 332 ps (+268 ps)
+     - 371 ps (+229 ps)
+     - 247 ps (+353 ps)
      - ``u_ctrl/err_clear``
-     - top register, 483 ps
-     - +356 ps
-     - +228 ps
+     - top register, 312 ps
+     - +254 ps
+     - +168 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 643 ps (+168 ps)
-     - 418 ps (+393 ps)
-     - ``u_ctrl/bist_session[0]``
-     - top register, 604 ps
-     - +340 ps
-     - +228 ps
+     - 586 ps (+225 ps)
+     - 379 ps (+432 ps)
+     - ``u_ctrl/bist_session[1]``
+     - top register, 541 ps
+     - +347 ps
+     - +232 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 511 ps (+200 ps)
-     - 311 ps (+400 ps)
-     - ``u_ctrl/bist_fail[0]``
-     - top register, 434 ps
-     - +254 ps
-     - +152 ps
+     - 491 ps (+220 ps)
+     - 268 ps (+443 ps)
+     - ``u_ctrl/bist_fail[3]``
+     - top register, 428 ps
+     - +237 ps
+     - +133 ps
    * - ``scan_in*``
      - input
      - 850 ps (0.77)
-     - 794 ps (+56 ps)
-     - 667 ps (+183 ps)
-     - ``u_ctrl/scan_in[3]``
-     - top port, 293 ps
-     - +171 ps
-     - +114 ps
+     - 769 ps (+81 ps)
+     - 645 ps (+205 ps)
+     - ``u_ctrl/scan_in[0]``
+     - top port, 278 ps
+     - +127 ps
+     - +105 ps
    * - ``scan_out*``
      - output
      - 850 ps (0.77)
-     - 808 ps (+42 ps)
-     - 682 ps (+168 ps)
-     - ``u_ctrl/scan_out[7]``
-     - top port, 335 ps
-     - +192 ps
-     - +129 ps
+     - 803 ps (+47 ps)
+     - 652 ps (+198 ps)
+     - ``u_ctrl/scan_out[3]``
+     - top port, 329 ps
+     - +243 ps
+     - +145 ps
 
 The least margin of each partition in every mode:
 
@@ -618,56 +618,51 @@ The least margin of each partition in every mode:
    * - ``func``
      - ``llc_bank``
      - 1111 ps
-     - setup -67 ps (``bresp_*``), hold +12 ps (``scan_out*``)
-     - setup +81 ps (``scan_in*``), hold -3 ps (``scan_out*``)
+     - setup +14 ps (``scan_out*``), hold +33 ps (``scan_in*``)
+     - setup +80 ps (``scan_out*``), hold +18 ps (``wbus_*``)
    * - ``func``
      - ``llc_ctrl``
      - 1111 ps
-     - setup -157 ps (``ready``), hold +38 ps (``req_valid``)
-     - setup +109 ps (``ready``), hold +14 ps (``req_credit``)
+     - setup +22 ps (``req_credit``), hold +22 ps (``req_valid``)
+     - setup +176 ps (``req_credit``), hold +22 ps (``req_valid``)
    * - ``mbist``
      - ``llc_bank``
      - 1111 ps
-     - setup -67 ps (``bresp_*``), hold +12 ps (``scan_out*``)
-     - setup +81 ps (``scan_in*``), hold -3 ps (``scan_out*``)
+     - setup +14 ps (``scan_out*``), hold +33 ps (``scan_in*``)
+     - setup +80 ps (``scan_out*``), hold +18 ps (``wbus_*``)
    * - ``mbist``
      - ``llc_ctrl``
      - 1111 ps
-     - setup -157 ps (``ready``), hold +38 ps (``req_valid``)
-     - setup +109 ps (``ready``), hold +14 ps (``req_credit``)
+     - setup +22 ps (``req_credit``), hold +22 ps (``req_valid``)
+     - setup +176 ps (``req_credit``), hold +22 ps (``req_valid``)
    * - ``shift``
      - ``llc_bank``
      - 10000 ps
-     - setup +2274 ps (``scan_in*``), hold +12 ps (``scan_out*``)
-     - setup +2327 ps (``scan_in*``), hold -3 ps (``scan_out*``)
+     - setup +2260 ps (``scan_out*``), hold +33 ps (``scan_in*``)
+     - setup +2326 ps (``scan_out*``), hold +18 ps (``wbus_*``)
    * - ``shift``
      - ``llc_ctrl``
      - 10000 ps
-     - setup +2767 ps (``req_valid``), hold +38 ps (``req_valid``)
-     - setup +2886 ps (``req_valid``), hold +14 ps (``req_credit``)
+     - setup +2722 ps (``req_credit``), hold +22 ps (``req_valid``)
+     - setup +2876 ps (``req_credit``), hold +22 ps (``req_valid``)
 
 .. End of the written tables
 
-On these layouts ``make check-budgets`` fails on five groups, although every flat path meets
-timing (the flat run's worst setup slack is 42.1 ps at SS and its worst hold slack 11.7 ps at FF):
+On these layouts ``make check-budgets`` passes: every port group of both partitions keeps within
+its budget in every mode at SS and FF. The least setup margin is the banks' ``scan_out*``, which
+use 586 ps of their 600 ps outside the bank (13.8 ps to spare), then control's ``req_credit`` (278
+of 300 ps); the least hold margin is the banks' write bus at FF, 18.0 ps. The flat run's worst
+setup slack is 20.7 ps at SS and its worst hold slack 11.7 ps at FF.
 
-* control's ``ready`` uses 557 ps of its 400 ps at SS. The top's path from it runs to the
-  register block's ``u_cfg.ready_q`` in the north band as well as to the ``wdat_ready`` register, and
-  keeps 313 ps of flat slack;
-* control's query outputs use 700 ps of 680 ps;
-* the banks' responses use 857 ps of 790 ps, through the top's hold buffers on the way to the
-  return select;
-* the banks' write bus uses 849 ps of 811 ps, from the write buffer's select register through a
-  buffer with 42 loads and eight inverters;
-* a bank's scan output needs 2.8 ps of hold at FF below its minimum output delay of 0.
-
-The write buffer state into control, which overran at b6c443a, now keeps its 680 ps. In ``shift``
-only the scan output's hold fails, since the delays grow with the period.
+In the make signoff run at 9a07903 the check failed on five groups, although every flat path met
+timing: control's ``ready`` used 557 ps of its 400 ps at SS, control's query outputs 700 ps of
+680 ps, the banks' responses 857 ps of 790 ps and their write bus 849 ps of 811 ps, and a bank's
+scan output needed 2.8 ps of hold at FF below its minimum output delay of 0.
 
 The cause is the top's flow, not the shares. The top was laid out on the partitions' real timing
 views, and its repair stopped wherever the whole path had slack, so it used whatever a partition
-left over behind a port; every overrun above has slack inside the partition. Each time the top is
-laid out again the overruns move, as the query outputs did after their move from 620 to 680 ps.
+left over behind a port; every overrun had slack inside the partition. Each time the top was
+laid out again the overruns moved, as the query outputs did after their move from 620 to 680 ps.
 The top therefore now lays out on budget views of the partitions (``scripts/budget_view.py``):
 each partition writes the worst setup and hold slack of every port against its budget in the
 session that writes its view, and the top's flow reads a copy of the view in which each port's
@@ -678,7 +673,8 @@ two measures differ in detail: the budget check counts from the mean clock arriv
 partition's registers, the budget view from the register that the partition's constraints take
 as reference, so ``make check-budgets`` still judges the result. The top's sign-off,
 flat timing and hand-off read the real views. The run record Budget views gives the trial on the
-partitions of the run at 9a07903.
+partitions of the run at 9a07903, and the make signoff run at c257ecf is the first whole run with
+them, the one whose figures stand above.
 
 How the budgets were settled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -703,7 +699,7 @@ finds every register that a port reaches directly (the first behind an input and
 an output) and fails when one of them stands further from the mean than the 35 ps of setup
 uncertainty that the constraints set aside at every clock. The top is read with the partitions'
 timing views, so its figures count only its own registers. On the layouts of the make signoff run
-at 9a07903 it gives:
+at c257ecf it gives:
 
 .. list-table::
    :header-rows: 1
@@ -721,16 +717,18 @@ at 9a07903 it gives:
      - 146.2 ps, 85.0 ps
      - -5.2 ps, -5.4 ps
    * - ``llc_slice``, ``clk``
-     - 1,320
-     - 459.1 ps, 290.4 ps
-     - -20.1 ps, +19.4 ps
+     - 1,317
+     - 455.5 ps, 280.6 ps
+     - +24.5 ps, +33.0 ps
    * - ``llc_slice``, ``cfg_clk``
      - 56
-     - 61.4 ps, 35.3 ps
-     - -2.4 ps, -1.9 ps
+     - 62.2 ps, 35.8 ps
+     - -2.8 ps, -2.6 ps
 
 Every level passes. The bank's furthest register is a BIST compare register and control's a
-request register, both behind an input. At the top the furthest are a response register at SS
-(``u_return.rsp_data_q[183]``) and a ring register at FF (``u_ring.stage2_q[3]``). In the run at
+request register, both behind an input. At the top the furthest are ring registers, an output
+register at SS (``u_ring.stage2_q[261]``) and an input register at FF (``u_ring.stage1_q[40]``),
+whose 33.0 ps leave only 2 ps of the 35 ps. The run at 9a07903, whose top was laid out on the
+partitions' real views, read -20.1 ps and +19.4 ps there. In the run at
 b6c443a the top's ring output registers stood up to 38.4 ps (SS) and 45.7 ps (FF) from the mean;
 the top laid out again on control's new views and with its timing ECO no longer does.

@@ -29,7 +29,7 @@ The three levels were planned at about 119,000 cells and 77 macros. We count log
 the tie cells among them, and leave out the tap, filler and decap cells, the macros and the
 partitions. The slice counts four banks. ``make report-cells`` reads the counts from each level's
 synthesized netlist and stage DEFs, and also splits the layout's growth by kind and its buffers by
-bus. The make signoff run at 9a07903 gives the table below (``make report-cells``); "final" is
+bus. The make signoff run at c257ecf gives the table below (``make report-cells``); "final" is
 the stage that each level hands off, its timing ECO for the bank and the top.
 
 ================= =========== ======= ========== ======= ======= =========
@@ -37,37 +37,78 @@ Level             Synthesized Placed  Clock tree Routed  Final   Tap cells
 ================= =========== ======= ========== ======= ======= =========
 ``llc_bank`` each 18,448      22,126  23,139     23,605  24,086  7,080
 ``llc_ctrl``      12,879      14,286  14,529     14,623  14,623  977
-``llc_slice``     9,337       19,302  20,347     27,659  29,218  20,200
-slice             96,008      122,092 127,432    136,702 140,185 49,497
+``llc_slice``     9,342       19,826  20,707     23,543  25,521  20,200
+slice             96,013      122,616 127,792    132,586 136,488 49,497
 ================= =========== ======= ========== ======= ======= =========
 
-Synthesis gives 96,008 cells, 19% under the plan, and the finished slice holds 140,185, 18% over
+Synthesis gives 96,013 cells, 19% under the plan, and the finished slice holds 136,488, 15% over
 it. A bank ends 9% over its estimate and control 27% under it, because control's queues and
 tracker came out narrower than planned. The top's estimate of 11,000 left out the buffers that its
-565 um die needs on every bus that crosses it, and its hold buffers, so its 9,337 synthesized cells
-became 29,218. These are the top's port buffers, repeaters and hold buffers by bus:
+565 um die needs on every bus that crosses it, and its hold buffers, so its 9,342 synthesized cells
+became 25,521. These are the top's port buffers, repeaters and hold buffers by bus:
 
 ================================================ ============ ========= ============ ======
 Bus                                              Port buffers Repeaters Hold buffers All
 ================================================ ============ ========= ============ ======
-write data                                       290          2,958     6,666        9,914
-response                                         287          2,474     89           2,850
-scan                                             143          359       1,461        1,963
-ring                                             576          464       733          1,773
-request and command                              82           889       422          1,393
-BIST, query, register port, status, reset, other 119          1,189     111          1,419
-all                                              1,497        8,334     9,482        19,313
+write data                                       290          2,997     1,587        4,874
+response                                         287          2,426     324          3,037
+ring                                             576          807       1,139        2,522
+scan                                             138          577       1,335        2,050
+request and command                              82           760       722          1,564
+BIST, query, status, register port, reset, other 105          1,091     516          1,712
+all                                              1,478        8,658     5,623        15,759
 ================================================ ============ ========= ============ ======
 
-The clock tree adds 218 cells, the scan enable trees and chain ends 264 and the timing repair's
-rebuilt logic 476. Of the synthesized cells 396 go, among them all 17 tie cells, and the repair of
-tie fanout places 6 new ones. The top's hold buffers grew from 1,134 after the clock tree to 7,936
-after routing, in the repair after global routing, and its timing ECO added 1,546 to reach 20 ps
-in the flow's view. In the run at b6c443a the top had 4,193, of which 2,380 on the write data.
-Where the write data's hold buffers stand has not been traced yet: the write bus into the banks
-keeps 166 ps of hold slack at FF with none on its path (``u_bank0/wbus_data[100]``), so they lie
-on the write data's way from the top's ports into the write buffer, where 2,792 of the top's hold
-buffers stand within one gate of an input port.
+The clock tree adds 266 cells, the scan enable trees and chain ends 168 and the timing repair's
+rebuilt logic 188. Of the synthesized cells 208 go, among them all 17 tie cells, and the repair of
+tie fanout places 6 new ones. The run at 9a07903, whose top was laid out on the partitions' real
+views, had 29,218 cells there, 9,482 of them hold buffers; the top now lays out on budget views
+(``doc/budgets.rst``), and its repair no longer spends what the partitions leave over.
+
+Where the top's hold buffers stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair after the clock tree placed 1,307 hold buffers, the repair after global routing 2,342
+and the top's timing ECO 1,974. ``make report-hold`` (``scripts/hold_trace.py``) gives each one
+to the first worst minimum-delay path that it stands on, in the modes func, mbist and shift at FF
+and then at SS, on sign-off's parasitics and the partitions' real views, and places all 5,623 of
+the run's top (its whole output is in ``runs/excerpts/c257ecf/hold_trace.txt``):
+
+======================================= ============ ================================================
+Paths                                   Hold buffers Worst slack less the buffers, FF
+======================================= ============ ================================================
+input ports to the top's registers      3,313        -59.5 ps scan, -38.7 write data, -33.3 ring
+write buffer registers among themselves 1,336        -17.3 ps
+partitions' outputs and inputs          675          +34.5 ps
+other registers of the top              175          +7.3 ps
+the top's registers to output ports     124          +50.6 ps
+======================================= ============ ================================================
+
+The first row holds 20 buffers before the partitions' scan inputs, the third the paths from the
+partitions' outputs to the top's registers, to the other partition and to ``scan_out``.
+
+Most of them stand behind input ports. Every input's minimum delay is 0 at the clock of the
+reference register that the port budgets count from (the one nearest the mean arrival), and the
+timer takes that clock early and the capturing register's late, with no reconvergence credit
+between the two. At FF the top's tree has 250 to 310 ps of latency, since its root delay buffers
+match the partitions' own, so the derates alone set the capturing clock about 25 to 30 ps after
+the reference; the report measures 36 to 39 ps on the south edge's request and write data ports
+and 62 to 69 ps on the ring's west edge and the query's north edge, whose registers sit farther
+down the tree. With 8 ps of uncertainty and 3 to 8 ps of hold time, each input bit needs 35 to
+60 ps more than its port buffer and wire give, three to five buffers a bit on 288 ring, 256 write
+data and 80 request bits. The write buffer's registers, behind the clock gates of its eight
+entries and its head, need them mostly on the scan connections from one register to the next:
+1,040 of the 1,336 stand before a scan input, where a register's output goes straight to the next
+one's.
+The partitions' paths need none on their real views: the top repairs them against the budget
+views, in which a partition's output comes as early as its hold budget allows, as the top must
+keep to its share.
+
+By the slack that a path would have without its hold buffers, 2,850 buffers stand on paths that
+would fail, 332 on paths that the repair's 10 ps margin asks for, 1,051 on paths that the top
+ECO's 20 ps target asks for, and 1,390 on paths that would keep 20 ps or more, most of them the
+partitions' paths above. The margins stay, since sign-off reads the top's hold a few ps below the
+flow (``runs/top-eco.rst``).
 
 Some cells do nothing for the function:
 
@@ -76,20 +117,16 @@ Some cells do nothing for the function:
   pin its own cell. One cell a macro would do, 180 fewer. The top's reset synchronizers have 2
   such cells too.
 * Two repeaters in series less than 5 um apart, the first driving the second alone, do the work of
-  one cell: 102 such pairs in a bank, 3 in control and 482 at the top. Nearly all begin with an
+  one cell: 102 such pairs in a bank, 3 in control and 344 at the top. Nearly all begin with an
   inverter that the repairs placed.
 * Registers with a tied data input and no asynchronous set or reset, 3 in a bank and 5 in control,
   stay because synthesis keeps every register for the sign-off register check. The planned size
   below leaves them in.
 
-The figures support a planned size of about 139,100 cells, the finished slice less the 180 tie cells
-and the 587 repeater pairs above: 23,980 a bank, 14,440 for control and 28,730 for the top. The hold repair
-keeps 10 ps beyond the checks (``HOLD_SLACK_MARGIN``) and the top's ECO 20 ps, because sign-off
-read hold 8 ps worse than the flow at the top (``runs/top-eco.rst``); how many of the top's hold
-buffers those margins buy, and how many the clocking of the write buffer's gated registers asks
-for, needs the trace above and a new layout. The slice's port budgets give every input a minimum
-delay of 0 at the mean clock arrival, and a hold share in the budgets, such as the sending
-register's clock-to-output delay at FF, would take many of the buffers behind input ports away.
+The figures support a planned size of about 135,600 cells, the finished slice less the 180 tie
+cells and the 755 repeater pairs above: 23,984 a bank, 14,440 for control and 25,177 for the top.
+These cells are not removed in the signed-off layout; removing them needs the levels laid out and
+signed off again.
 
 The number of ways is the parameter that moves size most, and 12 to 16 are accepted after trial
 synthesis. We keep 16 (``WAYS`` in ``llc_pkg``), which give the full 256 KB. The synthesized
@@ -366,7 +403,7 @@ face the south band, except the BIST and scan ports on the north edge.
 .. figure:: figures/slice_layout_large.png
    :width: 100%
 
-   The routed slice of the make signoff run at 9a07903. The partitions are light grey, their
+   The routed slice of the make signoff run at c257ecf. The partitions are light grey, their
    macros blue and the areas of standard cells sand. The top's signal wires run on M2 (grey), M3
    (orange), M4 (red), M5 (green), M6 (blue) and M7 (violet), and the supply wires are left out.
    ``make layout-pictures`` draws it from the levels' DEFs.
@@ -377,13 +414,13 @@ of columns, and the tag macros sit near the south edge beside the command entry.
 .. figure:: figures/bank_layout.png
    :width: 70%
 
-   The routed bank of the make signoff run at 9a07903, its cells and macros beside its signal
+   The routed bank of the make signoff run at c257ecf, its cells and macros beside its signal
    wires, in the colors of the slice's picture.
 
 .. figure:: figures/control_layout.png
    :width: 100%
 
-   The routed control partition of the make signoff run at 9a07903, its cells and macros above its
+   The routed control partition of the make signoff run at c257ecf, its cells and macros above its
    signal wires. The tall macro at the west end is ``u_rf_lpt``, and the four others are
    ``u_rf_rht0`` to ``u_rf_rht3`` from west to east.
 
@@ -402,14 +439,14 @@ bank              16 x 16.72 x 84.0, 2 x 33.25 x    25,584      2,750        52,
 control           8.36 x 28.0, 4 x 6.08 x 16.8      643         2,500        6,044 at 52%  6,300
 ================= ================================= =========== ============ ============= ========
 
-In the make signoff run at 9a07903 a cell takes more area on average than we assumed:
+In the make signoff run at c257ecf a cell takes more area on average than we assumed:
 
 ============= =========== =============== =============
 Level         Final cells Cell area (um2) Average (um2)
 ============= =========== =============== =============
 ``llc_bank``  24,086      3,319           0.138
 ``llc_ctrl``  14,623      2,264           0.155
-``llc_slice`` 29,218      3,829           0.131
+``llc_slice`` 25,521      3,548           0.139
 ============= =========== =============== =============
 
 The bank's cells take 3,319 um2 against the 2,750 um2 assumed, and its rows are 54.4% full against
@@ -522,7 +559,7 @@ in the top grid (7 mV and 14 mV of the nominal 0.7 V), because the drops of the 
 The macros draw 64 x 2.5 + 8 x 2.0 + 5 x 0.8 = 180 mW when all are taken as active at once, which
 bounds both the functional and the mbist modes. We assume the logic draws about as much until the
 workload run measures it, so about 0.5 A flows in each rail, or about 5 mA per bump. In the
-make signoff run at 9a07903 the top's sign-off measured 437 mW at the workload, so 0.62 A flows in
+make signoff run at c257ecf the top's sign-off measured 437 mW at the workload, so 0.62 A flows in
 each rail and 5.7 mA a bump on average. Each BIST session's active set is also checked on its own.
 
 BIST sessions
@@ -544,7 +581,7 @@ partition's centre, in this analysis and in the sign-off command's drop check of
 Control's 49 mA then leaves a few of its 0.288 um pins, so over every partition the top lands M7
 straps 2.16 um apart on each rail on all of the M6 pins, and no point of a pin is more than about a
 micron from a via. The run record Top static drop gives the grids that were tried. Every layer
-keeps its own sheet resistance. In the make signoff run at 9a07903 the analysis gives:
+keeps its own sheet resistance. In the make signoff run at c257ecf the analysis gives:
 
 ========== ========= ======== ============= ============= ========
 Level      Case      Power    Worst on VDD  Worst on VSS  Limit
@@ -553,8 +590,8 @@ llc_bank   0 to 3    28.6 mW  2.18 mV       2.33 mV       7 mV
 llc_bank   4         22.8 mW  2.18 mV       2.33 mV       7 mV
 llc_ctrl   0 to 3    16.0 mW  3.32 mV       3.07 mV       7 mV
 llc_ctrl   4         19.3 mW  3.75 mV       3.48 mV       7 mV
-llc_slice  0 to 3    140 mW   5.37 mV       5.69 mV       14 mV
-llc_slice  4         120 mW   6.47 mV       6.86 mV       14 mV
+llc_slice  0 to 3    139 mW   5.37 mV       5.69 mV       14 mV
+llc_slice  4         119 mW   6.47 mV       6.86 mV       14 mV
 llc_slice  workload  433 mW   11.50 mV      12.20 mV      14 mV
 ========== ========= ======== ============= ============= ========
 
@@ -576,7 +613,7 @@ models check and their results.
 Final figures
 -------------
 
-The make signoff run at 9a07903 rebuilt every level from a fresh clone and signed each off whole,
+The make signoff run at c257ecf rebuilt every level from a fresh clone and signed each off whole,
 every level with its timing ECO:
 
 ========================= ========= ======== ======== ========= ====== ======= ===============
@@ -584,10 +621,11 @@ Level                     Setup SS  Hold FF  Power    Drop      Cells  Util.   V
 ========================= ========= ======== ======== ========= ====== ======= ===============
 ``llc_bank``              +30.8 ps  +12.7 ps 97.4 mW  0.64%     24,086 54.4%   PASS
 ``llc_ctrl``              +41.2 ps  +11.1 ps 34.4 mW  0.56%     14,623 53.2%   PASS
-``llc_slice``             +29.1 ps  +18.3 ps 437.1 mW 1.88%     29,218 n/a     PASS
-flat, every level         +42.1 ps  +11.7 ps n/a      n/a       n/a    n/a     n/a
+``llc_slice``             +22.7 ps  +17.3 ps 436.9 mW 1.88%     25,521 n/a     PASS
+flat, every level         +20.7 ps  +11.7 ps n/a      n/a       n/a    n/a     n/a
 ========================= ========= ======== ======== ========= ====== ======= ===============
 
-The top's slack is timed on the partitions' views. Control hands off its finished database and
-the bank and the top their timing ECOs. Two own scripts failed in that run, the budget check and
-the hand-off's chain tracer; runs/signoff-9a07903.rst has the whole account.
+The top's slack is timed on the partitions' views; the top was laid out on their budget views.
+Control hands off its finished database and the bank and the top their timing ECOs. Every own
+check passed on these layouts; one fault case, the budget check's, failed on its own stale bad
+input; runs/signoff-c257ecf.rst has the whole account.

@@ -34,6 +34,10 @@ make signoff at 9a07903     llc_ctrl  signed off    +41.2      0       +11.1  n/
 make signoff at 9a07903     llc_slice signed off    +29.1      0       +18.3  n/a                   0       3,829           signoff-9a07903.rst
 make signoff at 9a07903     all       flat timing   +42.1      0       +11.7  n/a                   n/a     n/a             signoff-9a07903.rst
 budget views, top again     llc_slice GDS           +22.7      0       +17.3  n/a                   n/a     n/a             budget-views.rst
+make signoff at c257ecf     llc_bank  signed off    +30.8      0       +12.7  n/a                   0       3,319           signoff-c257ecf.rst
+make signoff at c257ecf     llc_ctrl  signed off    +41.2      0       +11.1  n/a                   0       2,264           signoff-c257ecf.rst
+make signoff at c257ecf     llc_slice signed off    +22.7      0       +17.3  n/a                   0       3,548           signoff-c257ecf.rst
+make signoff at c257ecf     all       flat timing   +20.7      0       +11.7  n/a                   n/a     n/a             signoff-c257ecf.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route

@@ -35,16 +35,16 @@ llc_slice,bench_cycles,11732
 llc_slice,bench_hit_latency_cycles,9
 llc_slice,bench_mbist_cycles,10931
 llc_slice,bench_read_bytes_per_cycle,32
-llc_slice,cell_area_um2,3829.36
+llc_slice,cell_area_um2,3547.63
 llc_slice,core_area_um2,291094
 llc_slice,die_area_um2,291094
 llc_slice,excepted_endpoints,342
 llc_slice,exceptions,12
-llc_slice,hold_slack_ns,0.018323
+llc_slice,hold_slack_ns,0.017268
 llc_slice,max_delays_ns,1
 llc_slice,period_ns,1.111
-llc_slice,power_mw,437.071
-llc_slice,setup_slack_ns,0.029145
-llc_slice,synth_cells,9337
+llc_slice,power_mw,436.938
+llc_slice,setup_slack_ns,0.022701
+llc_slice,synth_cells,9342
 llc_slice,timed_endpoints,35007
-llc_slice,wire_length_um,880827
+llc_slice,wire_length_um,884775

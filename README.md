@@ -10,60 +10,60 @@ exactly two cycles.
 
 ![Routed slice: partitions, macros, cell areas and the top's signal wires](doc/figures/slice_layout.png)
 
-The routed slice of the `make signoff` run at commit 9a07903, drawn from the levels' DEFs by
+The routed slice of the `make signoff` run at commit c257ecf, drawn from the levels' DEFs by
 `make layout-pictures`: partitions light grey, macros blue, standard-cell areas sand, and the
 top's signal wires on M2 to M7, with the supply grid left out. The four banks stand in a row with
 their data macros in four columns, control sits at the south centre, and the query, register and
 BIST paths climb the channel between the second and third bank to the north band. Larger
 pictures of the slice, a bank and control are in `doc/figures/`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the `make signoff` run at commit 9a07903, from a fresh clone with `build/` empty:
-the routed databases of every level that it built, and the views of its `make handoff` step.
-It gave **SIGNOFF PASS at all three levels**:
+Release 1.2 is the `make signoff` run at commit c257ecf, from a fresh clone with `build/` empty:
+the routed databases of every level that it built, and the views of its `make handoff` step. It is
+the first whole run in which the top lays out on the partitions' budget views. It gave **SIGNOFF
+PASS at all three levels**:
 
 * `llc_bank`: SIGNOFF PASS, 26 checks (setup +30.8 ps, hold +12.7 ps);
 * `llc_ctrl`: SIGNOFF PASS, 26 checks (setup +41.2 ps, hold +11.1 ps);
-* `llc_slice`: SIGNOFF PASS, 28 checks (setup +29.1 ps, hold +18.3 ps on the partitions' views;
+* `llc_slice`: SIGNOFF PASS, 28 checks (setup +22.7 ps, hold +17.3 ps on the partitions' views;
   drop 1.76% on VDD and 1.88% on VSS against 2%; die 291,094 um2 against 294,000).
 
-Two of the project's own scripts failed in that run, so the bar of one run in which every own
-script passes is **not met**:
+Every own check passed on the run's layouts, the budget check and the hand-off among them, which
+had failed in the run at 9a07903. One own script failed, so the bar of one run in which every own
+script passes is **still not met**:
 
-* `make check-budgets`: the top overruns five partition budgets while every flat path keeps
-  slack (control's `ready` 557.2 ps of 400, the query outputs 699.8 of 680, the banks' responses
-  856.6 of 790 and write bus 849.1 of 811 at SS, a bank scan output 2.8 ps of hold at FF). The top
-  was laid out on the partitions' real views, so its repair used the time that they left over.
-  The top now lays out on budget views of the partitions (e64c4db), and on the run's partitions
-  the budget check then passes (`runs/budget-views.rst`); see State below.
-* `make handoff`: the top's chain tracer stopped on a clock inverter (`CKINVDCx12`) that the
-  repair put on a scan chain. Fixed in 949e864; the hand-off then passed on the same build.
+* `make check-budgets-faults`, the budget check's fault case: its spoiled budget of 600 ps for the
+  banks' command inputs was meant to lie under what the flat timing uses there, but the top laid
+  out on budget views uses only 547.3 ps, so the bad input was no longer bad and the check rightly
+  passed it. The case now sets the budget 50 ps under the run's own figure (12d3a12), and caught
+  it on the same build (a rerun, not part of the whole run).
 
-The run took 162 minutes, and `runs/signoff-9a07903.rst` records its steps, their times, the
-figures and both failures. The figures below come from it unless a row says otherwise;
-`runs/signoff.csv` holds what the sign-off command recorded, and `runs/excerpts/` the reports'
-verdict lines.
+The run took 169 minutes, and `runs/signoff-c257ecf.rst` records its steps, their times, the
+figures and the failure. The figures below come from it unless a row says otherwise;
+`runs/signoff.csv` holds what the sign-off command recorded, and `runs/excerpts/c257ecf/` the
+reports' verdict lines. The layouts of the partitions are byte for byte those of release 1.1 (the
+run at 9a07903, `runs/signoff-9a07903.rst`), and the top's those of the budget-view trial.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS (0.63 V, 100 C), setup | 1.111 ns, 35 ps uncertainty, 5% OCV | slack +30.8 ps bank, +41.2 ps control, +29.1 ps top on the partitions' views, +42.1 ps flat | sign-off `slack` of each level, `make flat-timing` |
-| Hold at FF | met, 8 ps uncertainty | +12.7 ps bank, +11.1 ps control, +18.3 ps top, +11.7 ps flat | sign-off `slack`, `make flat-timing` |
+| Clock at SS (0.63 V, 100 C), setup | 1.111 ns, 35 ps uncertainty, 5% OCV | slack +30.8 ps bank, +41.2 ps control, +22.7 ps top on the partitions' views, +20.7 ps flat | sign-off `slack` of each level, `make flat-timing` |
+| Hold at FF | met, 8 ps uncertainty | +12.7 ps bank, +11.1 ps control, +17.3 ps top, +11.7 ps flat | sign-off `slack`, `make flat-timing` |
 | Modes | func, mbist, shift | all three at SS, TT and FF on each level, and flat at SS and FF | sign-off `slack`, `make flat-timing` |
 | Hit latency | at most 10 cycles | 9 | bench `workload` |
 | Read bandwidth | 32 bytes a cycle (28.8 GB/s) | 32 | bench `workload` |
 | BIST | all 77 macros, at most 20 active, under 20,000 cycles | 77 macros, 16 or 13 active, 10,931 cycles; a fault in one macro of every bank, and in every macro, is found in exactly the listed macros' bits, on the RTL and on the routed netlists of every level | bench `mbist`, `mbist_fault`; `make check-bist-netlist` |
 | Scan chains | at most 400 flops, each within its partition | bank 16 of at most 234, control 10 of at most 308, top 16 of at most 316; all 90 chains shift on the routed netlists | `make check-targets`, `check-scan-shift-routed` |
-| Skew at port registers | sign-off's `clocks` bound; the own check holds them within the 35 ps setup uncertainty | sign-off 13.6 ps bank, 4.5 ps control, 16.4 ps top at SS, all within its 55.6 ps; own check: bank +14.3/+15.5 ps, control -5.2/-5.4 ps, top -20.1/+19.4 ps (SS/FF), all within 35 ps | sign-off `clocks`, `make check-port-skew` |
-| Partition budgets | the top keeps to its share of each path (`doc/budgets.rst`) | five groups over (above); open | `make check-budgets` |
-| SLVT share | at most 32% of cells | 10.4% bank, 0.1% control, 9.3% top, 9.1% over all levels | `make check-targets` |
+| Skew at port registers | sign-off's `clocks` bound; the own check holds them within the 35 ps setup uncertainty | sign-off 13.6 ps bank, 4.5 ps control, 25.7 ps top at SS, all within its 55.6 ps; own check: bank +14.3/+15.5 ps, control -5.2/-5.4 ps, top +24.5/+33.0 ps (SS/FF), all within 35 ps | sign-off `clocks`, `make check-port-skew` |
+| Partition budgets | the top keeps to its share of each path (`doc/budgets.rst`) | every group within its budget in every mode; least margins 13.8 ps setup (bank `scan_out*`) and 18.0 ps hold (bank write bus) | `make check-budgets` |
+| SLVT share | at most 32% of cells | 10.4% bank, 0.1% control, 18.4% top, 10.8% over all levels | `make check-targets` |
 | Utilization | bank 54%, control 52% | 54.4% and 53.2% | `make check-targets` |
 | Plain channels | at most 12 um | 10.26 um | `make check-targets` |
 | Outline | at most 294,000 um2 | 565.056 x 515.16 um, 291,094 um2 | sign-off `goals` |
 | Static IR drop | 1% in a partition, 2% in the top | bank 0.64%, control 0.56%, top 1.76% on VDD and 1.88% on VSS; the own check of the top reads 11.50 and 12.20 mV (1.64% and 1.74%) at the workload and at most 6.86 mV in a BIST session | sign-off `ir`; own check `make check-session-ir` |
-| Cells | about 119,000 and 77 macros | 140,185 after routing and the timing ECOs (4 x 24,086, 14,623 and 29,218), 96,008 synthesized; 9,482 of the top's cells are hold buffers (below) | `make report-cells`, `doc/plan.rst` |
+| Cells | about 119,000 and 77 macros | 136,488 after routing and the timing ECOs (4 x 24,086, 14,623 and 25,521), 96,013 synthesized; 5,623 of the top's cells are hold buffers (below) | `make report-cells`, `make report-hold`, `doc/plan.rst` |
 | Router violations, LVS, DRC | none, no class beyond a stock block's | 0 at every level; LVS and DRC pass at every level (DRC on the windows that sign-off draws: 593 of the top's 2,964) | sign-off `routing`, `lvs`, `drc` |
 | Coverage | 90% of lines and branches | bank 100% and 100%, control 99.1% and 98.6%, slice 99.5% and 99.2% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control logic | bank 30 and 18, control 29 and 19, slice 29 and 20 | sign-off `mutants` |
@@ -72,11 +72,15 @@ verdict lines.
 
 Closed:
 
-* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (9a07903), with the
-  outline within its locked goal;
+* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (c257ecf), with the
+  outline within its locked goal, and every own check passing on its layouts;
+* the partition budgets: the top lays out on budget views of the partitions
+  (`scripts/budget_view.py`), keeps the buffers that the flow put on its ports, and its ECO keeps
+  10 ps of setup margin; in the run every group keeps its share (`doc/budgets.rst`), and the
+  pending row `own:check-budgets` is gone;
 * the top's hold and slew, by a scripted timing ECO of the routed top (`runs/top-eco.rst`),
   which keeps each level's barred cells, bounds signal wires at 150 um and repairs slew with
-  `scan_en` free; each level's hand-off now stops on a negative slack in the flow's own timing
+  `scan_en` free; each level's hand-off stops on a negative slack in the flow's own timing
   report of the stage it hands off (`scripts/flow_slack.py`);
 * the top's static drop, by design: a finer M7 grid of the top's own over the partitions lands on
   their M6 supply pins, M8 is as dense as its width limit allows, and three M9 straps stand under
@@ -91,26 +95,22 @@ Closed:
   documents are in `doc/`, each with its own check, seen to fail once on a bad input;
 * the BIST, planted-fault and workload runs pass on the routed netlists of every level, flat,
   with zero delay (`make check-bist-netlist`, `doc/test.rst` says what that leaves unchecked);
+* the cell count, told once: `doc/plan.rst` gives one table by level and stage from the run, the
+  top's growth by kind and by bus, where each of its 5,623 hold buffers stands and why
+  (`make report-hold`), and a corrected planned size of about 135,600 cells;
 * the RTL is frozen as of commit b3d474c, and nothing under `rtl/` changed since.
 
 Open:
 
-* one `make signoff` in which every own script passes as well. In the run at 9a07903 the budget
-  check and the hand-off failed (above). The hand-off's tracer is fixed (949e864). For the budgets,
-  the top now lays out on budget views of the partitions (`scripts/budget_view.py`), keeps the
-  buffers that the flow put on its ports, and its ECO keeps 10 ps of setup margin, to which its
-  20 ps hold target now yields (the trial reads +19.5 ps of hold in the flow). Laid out so on
-  the run's partitions, the top passes the budget check, flat timing (+20.7 ps, +11.7 ps), its port
-  skew and drop checks, and 28 checks of its whole sign-off, `drc`, `lvs`, `ir` and `slack`
-  (+22.7 ps, +17.3 ps) among them; only `record` failed there, since the new layout's cell area
-  differs from the one recorded. It has 25,521 cells instead of 29,218
-  (`runs/budget-views.rst`). Its flow slack on the budget views is only
-  +0.2 ps and its port skew at FF 33.0 ps of 35. No `make signoff` has run with these changes, so
-  HEAD is not the signed-off release;
-* the cell count, 18% over the planned 119,000 in the run (140,185). The top held 9,482 hold
-  buffers there, 6,666 of them on the write data, and their place on the write data's way in has
-  not been traced; on the budget views it has 5,623. `doc/plan.rst` gives the table by level and
-  stage and what could go.
+* one `make signoff` in which every own script passes as well: in the run at c257ecf the budget
+  check's fault case failed on its own stale bad input (above; fixed in 12d3a12, pending row
+  `own:check-budgets-faults`). No whole run has been made with the fix;
+* the cells that the function does not need are counted but not removed: 180 tie cells in
+  control and 755 pairs of repeaters that do the work of one cell (`doc/plan.rst`). Removing them
+  needs the levels laid out and signed off again. The slice stays 15% over the planned 119,000
+  (136,488 cells); most of the excess is the top's buffers on the buses that cross its 565 um die
+  and its hold buffers, 3,313 of which stand behind input ports whose minimum delay is 0 at the
+  budget's reference clock.
 
 Known weaknesses, not mended: the bank's grid step warns of missing M4 to M5 vias at macro stripe
 edges (grid and drop checks pass); equivalence holds `scan_en` at 0, and at the top runs without
@@ -118,12 +118,18 @@ the clock-control rule, so the `clk` and `cfg_clk` crossings are not proved ther
 reset synchronizer serves the whole die; the DRC deck runs on the windows that the sign-off
 command draws, not on the whole die; the bench judges no output during scan shift and for the two
 clock edges after it, since the port registers then carry chain data; the BIST runs on the
-routed netlists have no delays; and the top's setup margin on the partitions' views is +29.1 ps.
+routed netlists have no delays. Thin margins: the top's flow slack on the budget views is +0.2 ps
+(the hand-off stops below 0), its setup slack on the real views +22.7 ps, and its furthest port
+register at FF stands 33.0 ps from the mean, 2 ps inside the own check's 35 ps. The top ECO's
+20 ps hold target yields to its 10 ps setup margin where setup blocks it (+19.5 ps of hold in the
+flow, +17.3 ps in sign-off). The budget view moves every arc of a port by the port's worst
+slack, and the partitions' view lists are written twice (`flow/llc_slice/config.mk` and
+`llc_slice.mk`).
 
 The landing checks (`.ci/run`) gave 19 passed and 0 failed in a clean clone at e85f6ce with an
-empty HOME, in 746 s of wall time (6,565 s of processor time), alone on the machine; at ad11ab6
-they gave the same in 699 s. The partitions' routing and the routed checks run in `make signoff`. In the run at
-9a07903, `make check-faults` caught 12 of 12 fault cases on the run's build.
+empty HOME, in 746 s of wall time (6,565 s of processor time), alone on the machine. The
+partitions' routing and the routed checks run in `make signoff`. In the run at c257ecf,
+`make check-faults` caught 12 of 12 fault cases on the run's build.
 
 ## Layout of the repository
 
