@@ -1,5 +1,5 @@
 Whole sign-off from a fresh clone at c257ecf
-===========================================
+============================================
 
 ``make signoff`` ran at commit c257ecf in a fresh clone whose ``build/`` started empty, on this
 machine's 15 cores, with the tools' thread counts pinned as in ``signoff/signoff.mk``: both
@@ -57,22 +57,22 @@ pinned thread counts.
 Figures
 -------
 
-=================== ============ ============ ============ ====================================
+=================== ============ ============ ============= ====================================
 Figure              ``llc_bank`` ``llc_ctrl`` ``llc_slice`` Read from
-=================== ============ ============ ============ ====================================
-setup slack, SS     +30.8 ps     +41.2 ps     +22.7 ps     sign-off ``slack``, every mode
-hold slack, FF      +12.7 ps     +11.1 ps     +17.3 ps     sign-off ``slack``, every mode
-static drop         0.64%        0.56%        1.88%        sign-off ``ir`` (worst rail; limits
-                                                           1%, 1% and 2%)
-utilization         54.4%        53.2%        n/a          ``make check-targets``
-SLVT share          10.4%        0.1%         18.4%        ``make check-targets`` (at most 32%)
-mutants (all,       30 of 30,    29 of 30,    29 of 30,    sign-off ``mutants``
+=================== ============ ============ ============= ====================================
+setup slack, SS     +30.8 ps     +41.2 ps     +22.7 ps      sign-off ``slack``, every mode
+hold slack, FF      +12.7 ps     +11.1 ps     +17.3 ps      sign-off ``slack``, every mode
+static drop         0.64%        0.56%        1.88%         sign-off ``ir`` (worst rail; limits
+                                                            1%, 1% and 2%)
+utilization         54.4%        53.2%        n/a           ``make check-targets``
+SLVT share          10.4%        0.1%         18.4%         ``make check-targets`` (at most 32%)
+mutants (all,       30 of 30,    29 of 30,    29 of 30,     sign-off ``mutants``
 control logic)      18 of 20     19 of 20     20 of 20
-power               97.4 mW      34.4 mW      436.9 mW     sign-off ``power``
-cell area           3,319 um2    2,264 um2    3,548 um2    sign-off figures
-cells, final        24,086 each  14,623       25,521       ``make report-cells`` (136,488 over
-                                                           the slice)
-=================== ============ ============ ============ ====================================
+power               97.4 mW      34.4 mW      436.9 mW      sign-off ``power``
+cell area           3,319 um2    2,264 um2    3,548 um2     sign-off figures
+cells, final        24,086 each  14,623       25,521        ``make report-cells`` (136,488 over
+                                                            the slice)
+=================== ============ ============ ============= ====================================
 
 The top's slack is timed on the partitions' real views. Flat timing of every level with
 sign-off's parasitics gives +20.7 ps setup (``func`` and ``mbist`` at SS) and +11.7 ps hold (FF).
