@@ -491,9 +491,10 @@ def number(value):
     return f"{value:,}"
 
 
-def text_table(rows, header):
+def text_table(rows, header, left=1):
+    """A plain table: the first LEFT columns flush left, the others flush right"""
     widths = [max(len(str(row[i])) for row in [header, *rows]) for i in range(len(header))]
-    lines = ["  ".join(str(cell).ljust(width) if i == 0 else str(cell).rjust(width)
+    lines = ["  ".join(str(cell).ljust(width) if i < left else str(cell).rjust(width)
                        for i, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in [header, *rows]]
     lines.insert(1, "  ".join("-" * width for width in widths))
     return "\n".join(lines)

@@ -23,6 +23,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from layout import PROJECT, CheckError, final_dir, flow_settings, kit_lefs
+from cell_count import rst_table, text_table
 from port_skew import libraries, parasitics
 
 ORDER = [("func", "fast"), ("mbist", "fast"), ("shift", "fast"),
@@ -177,7 +178,7 @@ def main():
                 row["buffers"] += len(new)
                 row["endpoints"] += 1
                 without = slack - sum(delay for delay, _ in on_path)
-                bins[next(label for bound, label in BINS if without < bound)] += len(new)
+                bins[next(name for bound, name in BINS if without < bound)] += len(new)
                 row["slack"] = slack if row["slack"] is None else min(row["slack"], slack)
                 row["without"] = without if row["without"] is None else min(row["without"], without)
         offsets, skipped = clock_offsets(reports[("func", "fast")][1])
@@ -193,7 +194,7 @@ def main():
     table.append(["on no worst path", "", "", f"{len(unplaced):,}", "", "", ""])
     header = ["from", "to", "first seen", "hold buffers", "endpoints", "worst slack", "less buffers"]
     print()
-    print(text_table(table, header))
+    print(text_table(table, header, left=3))
     margins = [[label, f"{bins[label]:,}"] for _, label in BINS]
     margin_header = ["slack less the path's hold buffers", "hold buffers"]
     print()
@@ -219,24 +220,6 @@ def main():
         (folder / "hold_inputs.rst").write_text(note + rst_table(clocks, clock_header) + "\n")
         print(f"tables written to {folder}")
     return 0
-
-
-def text_table(rows, header, left=3):
-    widths = [max(len(str(row[i])) for row in [header, *rows]) for i in range(len(header))]
-    lines = ["  ".join(str(cell).ljust(width) if i < left else str(cell).rjust(width)
-                       for i, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in [header, *rows]]
-    lines.insert(1, "  ".join("-" * width for width in widths))
-    return "\n".join(lines)
-
-
-def rst_table(rows, header):
-    widths = [max(len(str(row[i])) for row in [header, *rows]) for i in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-
-    def line(row):
-        return " ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
-
-    return "\n".join([rule, line(header), rule, *[line(row) for row in rows], rule])
 
 
 if __name__ == "__main__":

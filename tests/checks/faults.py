@@ -159,11 +159,11 @@ def negative_hold(report):
 
 def tighter_budget(sdc, used):
     # The command bus given 50 ps less outside the bank than the flat timing uses there at SS
-    line = "input_budget [get_ports cmd_*] 811"
-    if line not in sdc:
+    line = re.search(r"^input_budget \[get_ports cmd_\*\] \d+$", sdc, re.M)
+    if not line:
         raise SystemExit("no command bus budget in the bank's constraints")
     budget = int(used) - 50
-    return sdc.replace(line, f"input_budget [get_ports cmd_*] {budget}"), budget
+    return sdc.replace(line.group(0), f"input_budget [get_ports cmd_*] {budget}"), budget
 
 
 def command_bus_use(output):
