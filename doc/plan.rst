@@ -89,26 +89,27 @@ partitions' outputs to the top's registers, to the other partition and to ``scan
 
 Most of them stand behind input ports. Every input's minimum delay is 0 at the clock of the
 reference register that the port budgets count from (the one nearest the mean arrival), and the
-timer takes that clock early and the capturing register's late, with no reconvergence credit
-between the two. At FF the top's tree has 250 to 310 ps of latency, since its root delay buffers
-match the partitions' own, so the derates alone set the capturing clock about 25 to 30 ps after
-the reference; the report measures 36 to 39 ps on the south edge's request and write data ports
-and 62 to 69 ps on the ring's west edge and the query's north edge, whose registers sit farther
-down the tree. With 8 ps of uncertainty and 3 to 8 ps of hold time, each input bit needs 35 to
-60 ps more than its port buffer and wire give, three to five buffers a bit on 288 ring, 256 write
-data and 80 request bits. The write buffer's registers, behind the clock gates of its eight
-entries and its head, need them mostly on the scan connections from one register to the next:
-1,040 of the 1,336 stand before a scan input, where a register's output goes straight to the next
-one's.
-The partitions' paths need none on their real views: the top repairs them against the budget
-views, in which a partition's output comes as early as its hold budget allows, as the top must
-keep to its share.
+timer takes that clock early and the capturing register's late; the reports show no reconvergence
+credit between the two. At FF the top's clock reaches its registers after 250 to 310 ps, and the
+5% derates on each side set about a tenth of that, some 25 to 30 ps, between the two clocks (an
+estimate from the derates, not a figure that the report splits out). The report measures the
+whole distance: 36 to 39 ps on the south edge's request and write data ports and 62 to 69 ps on
+the ring's west edge and the query's north edge, whose registers sit farther down the tree. With
+8 ps of uncertainty and 3 to 8 ps of hold time, each input bit needs 35 to 60 ps more than its
+port buffer and wire give, three to five buffers a bit on 288 ring, 256 write data and 80 request
+bits. The write buffer's registers, behind the clock gates of its eight entries and its head,
+need them mostly on the scan connections from one register to the next: about 1,040 of the 1,336
+stand on paths that end at a scan input. The partitions' paths would keep at least 34.5 ps of
+hold without their buffers on the real views: the top repairs them against the budget views, in
+which a partition's output comes as early as its hold budget allows, as the top must keep to its
+share.
 
-By the slack that a path would have without its hold buffers, 2,850 buffers stand on paths that
+By the slack that a path would have without its hold buffers (its slack less the buffers' delay
+on it, which leaves out the load and wire that they change), 2,850 buffers stand on paths that
 would fail, 332 on paths that the repair's 10 ps margin asks for, 1,051 on paths that the top
-ECO's 20 ps target asks for, and 1,390 on paths that would keep 20 ps or more, most of them the
-partitions' paths above. The margins stay, since sign-off reads the top's hold a few ps below the
-flow (``runs/top-eco.rst``).
+ECO's 20 ps target asks for, and 1,390 on paths that would keep 20 ps or more, about half of them
+(675) the partitions' paths above and 124 those to the output ports. The margins stay, since
+sign-off reads the top's hold a few ps below the flow (``runs/top-eco.rst``).
 
 Some cells do nothing for the function:
 

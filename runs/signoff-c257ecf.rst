@@ -50,9 +50,10 @@ error and names it. The excerpts of the three sign-off reports, of the flat timi
 budget check are in ``runs/excerpts/c257ecf/``, and ``runs/signoff.csv`` holds the figures that
 sign-off recorded.
 
-The partitions' layouts and views are byte for byte those of the run at 9a07903, and the top's
-layout those of the budget-view trial (``runs/budget-views.rst``): the flow repeats exactly at its
-pinned thread counts.
+The partitions' DEFs, netlists, LEFs and timing views are byte for byte those of the run at
+9a07903, and the top's DEF and netlist those of the budget-view trial (``runs/budget-views.rst``):
+the flow repeats exactly at its pinned thread counts. The partitions' GDS files have the same size
+as in the run at 9a07903 and differ in 930 bytes, which were not traced.
 
 Figures
 -------

@@ -42,8 +42,9 @@ script passes is **still not met**:
 The run took 169 minutes, and `runs/signoff-c257ecf.rst` records its steps, their times, the
 figures and the failure. The figures below come from it unless a row says otherwise;
 `runs/signoff.csv` holds what the sign-off command recorded, and `runs/excerpts/c257ecf/` the
-reports' verdict lines. The layouts of the partitions are byte for byte those of release 1.1 (the
-run at 9a07903, `runs/signoff-9a07903.rst`), and the top's those of the budget-view trial.
+reports' verdict lines. The partitions' DEFs, netlists and views are byte for byte those of release
+1.1 (the run at 9a07903, `runs/signoff-9a07903.rst`; their GDS files differ in 930 bytes, not
+traced), and the top's DEF and netlist those of the budget-view trial.
 
 ## Targets and results
 
