@@ -127,8 +127,8 @@ flow, +17.3 ps in sign-off). The budget view moves every arc of a port by the po
 slack, and the partitions' view lists are written twice (`flow/llc_slice/config.mk` and
 `llc_slice.mk`).
 
-The landing checks (`.ci/run`) gave 20 passed and 0 failed in a clean clone at f658f15 with an
-empty HOME, in 646 s of wall time (5,621 s of processor time), alone on the machine; the new
+The landing checks (`.ci/run`) gave 20 passed and 0 failed in a clean clone at dbf64be with an
+empty HOME, in 657 s of wall time (5,745 s of processor time), alone on the machine; the new
 step is the hold trace's reader on bad reports. The
 partitions' routing and the routed checks run in `make signoff`. In the run at c257ecf,
 `make check-faults` caught 12 of 12 fault cases on the run's build.
