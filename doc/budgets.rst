@@ -335,7 +335,7 @@ clock pin of the top's register or the top's port, to this pin, and the other wa
 
 .. Tables written by scripts/budget_tables.py, not by hand
 
-From the flat timing of the make signoff run at c257ecf, which read these netlists and parasitics:
+From the flat timing of the make signoff run at 837fa78, which read these netlists and parasitics:
 
 * ``llc_bank``: ``build/llc_bank/final/final.v`` with ``build/signoff/llc_bank/parasitics/SS.spef`` (SS) and ``build/signoff/llc_bank/parasitics/FF.spef`` (FF)
 * ``llc_ctrl``: ``build/llc_ctrl/final/final.v`` with ``build/signoff/llc_ctrl/parasitics/SS.spef`` (SS) and ``build/signoff/llc_ctrl/parasitics/FF.spef`` (FF)
@@ -673,8 +673,8 @@ two measures differ in detail: the budget check counts from the mean clock arriv
 partition's registers, the budget view from the register that the partition's constraints take
 as reference, so ``make check-budgets`` still judges the result. The top's sign-off,
 flat timing and hand-off read the real views. The run record Budget views gives the trial on the
-partitions of the run at 9a07903, and the make signoff run at c257ecf is the first whole run with
-them, the one whose figures stand above.
+partitions of the run at 9a07903, and the make signoff run at c257ecf was the first whole run with
+them. The make signoff run at 837fa78 gave the same layouts, and its figures stand above.
 
 How the budgets were settled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,7 +699,7 @@ finds every register that a port reaches directly (the first behind an input and
 an output) and fails when one of them stands further from the mean than the 35 ps of setup
 uncertainty that the constraints set aside at every clock. The top is read with the partitions'
 timing views, so its figures count only its own registers. On the layouts of the make signoff run
-at c257ecf it gives:
+at 837fa78 it gives:
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ The three levels were planned at about 119,000 cells and 77 macros. We count log
 the tie cells among them, and leave out the tap, filler and decap cells, the macros and the
 partitions. The slice counts four banks. ``make report-cells`` reads the counts from each level's
 synthesized netlist and stage DEFs, and also splits the layout's growth by kind and its buffers by
-bus. The make signoff run at c257ecf gives the table below (``make report-cells``); "final" is
+bus. The make signoff run at 837fa78 gives the table below (``make report-cells``); "final" is
 the stage that each level hands off, its timing ECO for the bank and the top.
 
 ================= =========== ======= ========== ======= ======= =========
@@ -72,7 +72,7 @@ The repair after the clock tree placed 1,307 hold buffers, the repair after glob
 and the top's timing ECO 1,974. ``make report-hold`` (``scripts/hold_trace.py``) gives each one
 to the first worst minimum-delay path that it stands on, in the modes func, mbist and shift at FF
 and then at SS, on sign-off's parasitics and the partitions' real views, and places all 5,623 of
-the run's top (its whole output is in ``runs/excerpts/c257ecf/hold_trace.txt``):
+the run's top (its whole output is in ``runs/excerpts/837fa78/hold_trace.txt``):
 
 ======================================= ============ ================================================
 Paths                                   Hold buffers Worst slack less the buffers, FF
@@ -404,7 +404,7 @@ face the south band, except the BIST and scan ports on the north edge.
 .. figure:: figures/slice_layout_large.png
    :width: 100%
 
-   The routed slice of the make signoff run at c257ecf. The partitions are light grey, their
+   The routed slice of the make signoff run at 837fa78. The partitions are light grey, their
    macros blue and the areas of standard cells sand. The top's signal wires run on M2 (grey), M3
    (orange), M4 (red), M5 (green), M6 (blue) and M7 (violet), and the supply wires are left out.
    ``make layout-pictures`` draws it from the levels' DEFs.
@@ -415,13 +415,13 @@ of columns, and the tag macros sit near the south edge beside the command entry.
 .. figure:: figures/bank_layout.png
    :width: 70%
 
-   The routed bank of the make signoff run at c257ecf, its cells and macros beside its signal
+   The routed bank of the make signoff run at 837fa78, its cells and macros beside its signal
    wires, in the colors of the slice's picture.
 
 .. figure:: figures/control_layout.png
    :width: 100%
 
-   The routed control partition of the make signoff run at c257ecf, its cells and macros above its
+   The routed control partition of the make signoff run at 837fa78, its cells and macros above its
    signal wires. The tall macro at the west end is ``u_rf_lpt``, and the four others are
    ``u_rf_rht0`` to ``u_rf_rht3`` from west to east.
 
@@ -440,7 +440,7 @@ bank              16 x 16.72 x 84.0, 2 x 33.25 x    25,584      2,750        52,
 control           8.36 x 28.0, 4 x 6.08 x 16.8      643         2,500        6,044 at 52%  6,300
 ================= ================================= =========== ============ ============= ========
 
-In the make signoff run at c257ecf a cell takes more area on average than we assumed:
+In the make signoff run at 837fa78 a cell takes more area on average than we assumed:
 
 ============= =========== =============== =============
 Level         Final cells Cell area (um2) Average (um2)
@@ -560,7 +560,7 @@ in the top grid (7 mV and 14 mV of the nominal 0.7 V), because the drops of the 
 The macros draw 64 x 2.5 + 8 x 2.0 + 5 x 0.8 = 180 mW when all are taken as active at once, which
 bounds both the functional and the mbist modes. We assume the logic draws about as much until the
 workload run measures it, so about 0.5 A flows in each rail, or about 5 mA per bump. In the
-make signoff run at c257ecf the top's sign-off measured 437 mW at the workload, so 0.62 A flows in
+make signoff run at 837fa78 the top's sign-off measured 437 mW at the workload, so 0.62 A flows in
 each rail and 5.7 mA a bump on average. Each BIST session's active set is also checked on its own.
 
 BIST sessions
@@ -582,7 +582,7 @@ partition's centre, in this analysis and in the sign-off command's drop check of
 Control's 49 mA then leaves a few of its 0.288 um pins, so over every partition the top lands M7
 straps 2.16 um apart on each rail on all of the M6 pins, and no point of a pin is more than about a
 micron from a via. The run record Top static drop gives the grids that were tried. Every layer
-keeps its own sheet resistance. In the make signoff run at c257ecf the analysis gives:
+keeps its own sheet resistance. In the make signoff run at 837fa78 the analysis gives:
 
 ========== ========= ======== ============= ============= ========
 Level      Case      Power    Worst on VDD  Worst on VSS  Limit
@@ -614,7 +614,7 @@ models check and their results.
 Final figures
 -------------
 
-The make signoff run at c257ecf rebuilt every level from a fresh clone and signed each off whole,
+The make signoff run at 837fa78 rebuilt every level from a fresh clone and signed each off whole,
 every level with its timing ECO:
 
 ========================= ========= ======== ======== ========= ====== ======= ===============
@@ -628,5 +628,6 @@ flat, every level         +20.7 ps  +11.7 ps n/a      n/a       n/a    n/a     n
 
 The top's slack is timed on the partitions' views; the top was laid out on their budget views.
 Control hands off its finished database and the bank and the top their timing ECOs. Every own
-check passed on these layouts; one fault case, the budget check's, failed on its own stale bad
-input; runs/signoff-c257ecf.rst has the whole account.
+check and every fault case passed in the run; its layouts are byte for byte those of the run at
+c257ecf (runs/signoff-c257ecf.rst), whose budget fault case failed on its own stale bad input.
+runs/signoff-837fa78.rst has the whole account.

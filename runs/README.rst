@@ -38,6 +38,10 @@ make signoff at c257ecf     llc_bank  signed off    +30.8      0       +12.7  n/
 make signoff at c257ecf     llc_ctrl  signed off    +41.2      0       +11.1  n/a                   0       2,264           signoff-c257ecf.rst
 make signoff at c257ecf     llc_slice signed off    +22.7      0       +17.3  n/a                   0       3,548           signoff-c257ecf.rst
 make signoff at c257ecf     all       flat timing   +20.7      0       +11.7  n/a                   n/a     n/a             signoff-c257ecf.rst
+make signoff at 837fa78     llc_bank  signed off    +30.8      0       +12.7  n/a                   0       3,319           signoff-837fa78.rst
+make signoff at 837fa78     llc_ctrl  signed off    +41.2      0       +11.1  n/a                   0       2,264           signoff-837fa78.rst
+make signoff at 837fa78     llc_slice signed off    +22.7      0       +17.3  n/a                   0       3,548           signoff-837fa78.rst
+make signoff at 837fa78     all       flat timing   +20.7      0       +11.7  n/a                   n/a     n/a             signoff-837fa78.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route

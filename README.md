@@ -10,41 +10,31 @@ exactly two cycles.
 
 ![Routed slice: partitions, macros, cell areas and the top's signal wires](doc/figures/slice_layout.png)
 
-The routed slice of the `make signoff` run at commit c257ecf, drawn from the levels' DEFs by
+The routed slice of the `make signoff` run at commit 837fa78, drawn from the levels' DEFs by
 `make layout-pictures`: partitions light grey, macros blue, standard-cell areas sand, and the
 top's signal wires on M2 to M7, with the supply grid left out. The four banks stand in a row with
 their data macros in four columns, control sits at the south centre, and the query, register and
 BIST paths climb the channel between the second and third bank to the north band. Larger
 pictures of the slice, a bank and control are in `doc/figures/`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the `make signoff` run at commit c257ecf, from a fresh clone with `build/` empty:
-the routed databases of every level that it built, and the views of its `make handoff` step. It is
-the first whole run in which the top lays out on the partitions' budget views. It gave **SIGNOFF
-PASS at all three levels**:
+Release 1.3 is the `make signoff` run at commit 837fa78, from a fresh clone with `build/` empty:
+the routed databases of every level that it built, and the views of its `make handoff` step. It
+gave **SIGNOFF PASS at all three levels**, and **every own script passed**, its fault cases among
+them; `make signoff` exited 0:
 
 * `llc_bank`: SIGNOFF PASS, 26 checks (setup +30.8 ps, hold +12.7 ps);
 * `llc_ctrl`: SIGNOFF PASS, 26 checks (setup +41.2 ps, hold +11.1 ps);
 * `llc_slice`: SIGNOFF PASS, 28 checks (setup +22.7 ps, hold +17.3 ps on the partitions' views;
   drop 1.76% on VDD and 1.88% on VSS against 2%; die 291,094 um2 against 294,000).
 
-Every own check passed on the run's layouts, the budget check and the hand-off among them, which
-had failed in the run at 9a07903. One own script failed, so the bar of one run in which every own
-script passes is **still not met**:
-
-* `make check-budgets-faults`, the budget check's fault case: its spoiled budget of 600 ps for the
-  banks' command inputs was meant to lie under what the flat timing uses there, but the top laid
-  out on budget views uses only 547.3 ps, so the bad input was no longer bad and the check rightly
-  passed it. The case now sets the budget 50 ps under the run's own figure (12d3a12), and caught
-  it on the same build (a rerun, not part of the whole run).
-
-The run took 169 minutes, and `runs/signoff-c257ecf.rst` records its steps, their times, the
-figures and the failure. The figures below come from it unless a row says otherwise;
-`runs/signoff.csv` holds what the sign-off command recorded, and `runs/excerpts/c257ecf/` the
-reports' verdict lines. The partitions' DEFs, netlists and views are byte for byte those of release
-1.1 (the run at 9a07903, `runs/signoff-9a07903.rst`; their GDS files differ in 930 bytes, not
-traced), and the top's DEF and netlist those of the budget-view trial.
+The run took 135 minutes, and `runs/signoff-837fa78.rst` records its steps, their times and the
+figures. The figures below come from it unless a row says otherwise; `runs/signoff.csv` holds
+what the sign-off command recorded, and `runs/excerpts/837fa78/` the reports' verdict lines. The
+levels' DEFs are byte for byte those of release 1.2 (the run at c257ecf,
+`runs/signoff-c257ecf.rst`), whose only failure was the budget check's fault case on its own
+stale bad input (fixed in 12d3a12); in this run the case caught its spoiled budget.
 
 ## Targets and results
 
@@ -73,8 +63,9 @@ traced), and the top's DEF and netlist those of the budget-view trial.
 
 Closed:
 
-* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (c257ecf), with the
-  outline within its locked goal, and every own check passing on its layouts;
+* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (837fa78), with the
+  outline within its locked goal, and every own script and fault case passing in the same run;
+  `signoff/pending` holds no row;
 * the partition budgets: the top lays out on budget views of the partitions
   (`scripts/budget_view.py`), keeps the buffers that the flow put on its ports, and its ECO keeps
   10 ps of setup margin; in the run every group keeps its share (`doc/budgets.rst`), and the
@@ -103,9 +94,6 @@ Closed:
 
 Open:
 
-* one `make signoff` in which every own script passes as well: in the run at c257ecf the budget
-  check's fault case failed on its own stale bad input (above; fixed in 12d3a12, pending row
-  `own:check-budgets-faults`). No whole run has been made with the fix;
 * the cells that the function does not need are counted but not removed: 180 tie cells in
   control and 755 pairs of repeaters that do the work of one cell (`doc/plan.rst`). Removing them
   needs the levels laid out and signed off again. The slice stays 15% over the planned 119,000
@@ -125,12 +113,14 @@ register at FF stands 33.0 ps from the mean, 2 ps inside the own check's 35 ps. 
 20 ps hold target yields to its 10 ps setup margin where setup blocks it (+19.5 ps of hold in the
 flow, +17.3 ps in sign-off). The budget view moves every arc of a port by the port's worst
 slack, and the partitions' view lists are written twice (`flow/llc_slice/config.mk` and
-`llc_slice.mk`).
+`llc_slice.mk`). The budget check's fault case takes its spoiled budget from the check's own
+table of the real run, so it shows that the check compares use against budget, not that the use
+it measures is right; the hold trace's slack without a path's hold buffers subtracts their delay
+and leaves out the load and wire that they change.
 
 The landing checks (`.ci/run`) gave 20 passed and 0 failed in a clean clone at dbf64be with an
-empty HOME, in 657 s of wall time (5,745 s of processor time), alone on the machine; the new
-step is the hold trace's reader on bad reports. The
-partitions' routing and the routed checks run in `make signoff`. In the run at c257ecf,
+empty HOME, in 657 s of wall time (5,745 s of processor time), alone on the machine. The
+partitions' routing and the routed checks run in `make signoff`. In the run at 837fa78,
 `make check-faults` caught 12 of 12 fault cases on the run's build.
 
 ## Layout of the repository
