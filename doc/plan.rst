@@ -628,6 +628,7 @@ flat, every level         +20.7 ps  +11.7 ps n/a      n/a       n/a    n/a     n
 
 The top's slack is timed on the partitions' views; the top was laid out on their budget views.
 Control hands off its finished database and the bank and the top their timing ECOs. Every own
-check and every fault case passed in the run; its layouts are byte for byte those of the run at
-c257ecf (runs/signoff-c257ecf.rst), whose budget fault case failed on its own stale bad input.
+check and every fault case passed in the run; its DEFs and netlists are byte for byte those of
+the run at c257ecf (runs/signoff-c257ecf.rst), whose budget fault case failed on its own stale bad
+input, and its partitions' GDS files differ from that run's only in their header dates.
 runs/signoff-837fa78.rst has the whole account.

@@ -52,7 +52,11 @@ whole sign-off 4,346 s against 5,594) with the same thread counts; the results d
 The partitions' DEFs and the top's DEF, read after the layout steps, are byte for byte those of
 the run at c257ecf, and so are the figures below: the same layouts, signed off again. The logs of
 every own check are line for line those of that run, apart from paths and times, except the
-budget check's fault case, the one that changed.
+budget check's fault case, the one that changed, and so are the three sign-off reports
+(``report.json``) apart from times and the partitions' GDS checksums. The top's GDS is byte for
+byte that run's; the partitions' GDS files have the same sizes and differ in 1,434 bytes (bank)
+and 930 (control), every one of them in the date fields of the library and structure headers
+(GDS records BGNLIB and BGNSTR), as a walk over the files' records shows.
 
 Figures
 -------

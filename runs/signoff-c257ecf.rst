@@ -53,7 +53,9 @@ sign-off recorded.
 The partitions' DEFs, netlists, LEFs and timing views are byte for byte those of the run at
 9a07903, and the top's DEF and netlist those of the budget-view trial (``runs/budget-views.rst``):
 the flow repeats exactly at its pinned thread counts. The partitions' GDS files have the same size
-as in the run at 9a07903 and differ in 930 bytes, which were not traced.
+as in the run at 9a07903 and differ in 930 bytes, which were not traced in this run; the run at
+837fa78 traced the same kind of difference to the date fields of the GDS headers
+(``runs/signoff-837fa78.rst``).
 
 Figures
 -------

@@ -32,9 +32,10 @@ them; `make signoff` exited 0:
 The run took 135 minutes, and `runs/signoff-837fa78.rst` records its steps, their times and the
 figures. The figures below come from it unless a row says otherwise; `runs/signoff.csv` holds
 what the sign-off command recorded, and `runs/excerpts/837fa78/` the reports' verdict lines. The
-levels' DEFs are byte for byte those of release 1.2 (the run at c257ecf,
-`runs/signoff-c257ecf.rst`), whose only failure was the budget check's fault case on its own
-stale bad input (fixed in 12d3a12); in this run the case caught its spoiled budget.
+levels' DEFs and netlists are byte for byte those of release 1.2 (the run at c257ecf,
+`runs/signoff-c257ecf.rst`), and their GDS files differ from it only in header dates. That run's
+only failure was the budget check's fault case on its own stale bad input (fixed in 12d3a12); in
+this run the case caught its spoiled budget.
 
 ## Targets and results
 
