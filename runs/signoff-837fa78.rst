@@ -97,7 +97,9 @@ What it closes
 --------------
 
 * The pending row ``own:check-budgets-faults`` comes off: the fault case passed in the whole run.
-  ``signoff/pending`` holds no row.
+  It leaves one row, ``own:report-cells``, added after the run: the slice's 136,488 cells stand
+  15% over the specification's about 119,000, and the cells that the function does not need are
+  not removed.
 * Issue 8's fourth item: SIGNOFF PASS at every level and every own script passing, in one
   ``make signoff`` from a fresh clone at a named commit.
 

@@ -66,7 +66,7 @@ Closed:
 
 * SIGNOFF PASS at every level in one `make signoff` from a fresh clone (837fa78), with the
   outline within its locked goal, and every own script and fault case passing in the same run;
-  `signoff/pending` holds no row;
+  `signoff/pending` holds one row, the cell count (Open, below);
 * the partition budgets: the top lays out on budget views of the partitions
   (`scripts/budget_view.py`), keeps the buffers that the flow put on its ports, and its ECO keeps
   10 ps of setup margin; in the run every group keeps its share (`doc/budgets.rst`), and the
@@ -95,7 +95,8 @@ Closed:
 
 Open:
 
-* the cells that the function does not need are counted but not removed: 180 tie cells in
+* the cell count (pending row `own:report-cells`): the cells that the function does not need are
+  counted but not removed: 180 tie cells in
   control and 755 pairs of repeaters that do the work of one cell (`doc/plan.rst`). Removing them
   needs the levels laid out and signed off again. The slice stays 15% over the planned 119,000
   (136,488 cells); most of the excess is the top's buffers on the buses that cross its 565 um die
