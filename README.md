@@ -120,9 +120,9 @@ table of the real run, so it shows that the check compares use against budget, n
 it measures is right; the hold trace's slack without a path's hold buffers subtracts their delay
 and leaves out the load and wire that they change.
 
-The landing checks (`.ci/run`) gave 20 passed and 0 failed in a clean clone at 56b665d with an
-empty HOME, in 699 s of wall time (6,368 s of processor time), alone on the machine; at 8d46848
-they gave the same in 719 s. The
+The landing checks (`.ci/run`) gave 20 passed and 0 failed in a clean clone at d522b4d with an
+empty HOME, in 677 s of wall time (6,112 s of processor time), alone on the machine; at 56b665d
+and 8d46848 they gave the same in 699 s and 719 s. The
 partitions' routing and the routed checks run in `make signoff`. In the run at 837fa78,
 `make check-faults` caught 12 of 12 fault cases on the run's build.
 
