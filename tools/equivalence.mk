@@ -14,9 +14,9 @@ ifeq ($(DESIGN_CONFIG),)
 # prerequisite, so nothing of the flow is rebuilt from here.
 EQUIVALENCE_LEVELS = llc_bank llc_ctrl llc_slice
 
-.PHONY: $(addprefix eqcheck-,$(EQUIVALENCE_LEVELS))
-$(addprefix eqcheck-,$(EQUIVALENCE_LEVELS)): eqcheck-%:
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/eqcheck.mk \
+.PHONY: $(addprefix equivalence-,$(EQUIVALENCE_LEVELS))
+$(addprefix equivalence-,$(EQUIVALENCE_LEVELS)): equivalence-%:
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/equivalence.mk \
 	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$*/config.mk \
 	  WORK_HOME=$(PROJECT_DIR)/build/$* \
 	  STAGE=$(STAGE) $(if $(NETLIST_FILE),NETLIST_FILE=$(abspath $(NETLIST_FILE))) \
@@ -66,7 +66,7 @@ CLOCKS := $(shell sed -n 's/^create_clock.*get_ports  *\([A-Za-z0-9_]*\).*/\1/p'
 equivalence: $(INPUT_DIR)/reference.v $(INPUT_DIR)/netlist.v
 
 # Reference
-$(INPUT_DIR)/reference.v: $(VERILOG_FILES) $(BOX_SOURCES) $(TOOLS_DIR)/eqcheck.mk
+$(INPUT_DIR)/reference.v: $(VERILOG_FILES) $(BOX_SOURCES) $(TOOLS_DIR)/equivalence.mk
 	mkdir -p $(INPUT_DIR)
 	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(LIBRARIES)) $(addprefix --blackbox ,$(BOXES)) \
 	  --remove-port scan_out --findings $(INPUT_DIR)/findings.txt --threads $(THREADS) \
