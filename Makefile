@@ -13,7 +13,7 @@ include $(wildcard flow/llc_*/llc_*.mk)
 include tools/handoff.mk
 
 # Equivalence, the project's own checks, the protocol models and the landing checks
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include scripts/checks.mk
 include model/model.mk
 include .ci/ci.mk
