@@ -133,6 +133,12 @@ check-cell-count-faults:
 # Where the top's hold buffers stand, by the paths that they serve, on sign-off's
 # parasitics and the partitions' real views: a report for the plan, not a check.
 # HOLD_TABLES=DIR also writes its tables there.
+# Recovery and removal at the reset synchronizers, and the core reset's
+# release, at every level, mode and corner, on sign-off's parasitics
+.PHONY: report-reset
+report-reset:
+	python3 scripts/reset_timing.py
+
 .PHONY: report-hold check-hold-trace-faults
 report-hold:
 	python3 scripts/hold_trace.py llc_slice $(if $(HOLD_TABLES),--rst $(HOLD_TABLES))

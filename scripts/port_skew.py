@@ -89,8 +89,9 @@ def measure(level, corner, netlist, spef, work):
         status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", THREADS, "-exit",
                                  str(PROJECT / "scripts" / "port_skew.tcl")],
                                 cwd=work, env=environment, stdout=output, stderr=subprocess.STDOUT).returncode
-    means = {clock: (int(count), float(mean)) for clock, count, mean in
-             re.findall(r"^Skew clock (\S+) registers (\d+) mean (\S+)$", log.read_text(), re.M)}
+    means = {clock: (int(count), float(mean), float(least), float(most)) for clock, count, mean, least, most in
+             re.findall(r"^Skew clock (\S+) registers (\d+) mean (\S+) least (\S+) most (\S+)$",
+                        log.read_text(), re.M)}
     if status != 0 or not means or not table.exists():
         raise CheckError(f"the {corner} corner's timing stopped (exit {status}), see {log}")
     with open(table) as record:
@@ -143,7 +144,7 @@ def main():
     over = []
     for corner, (means, rows, seconds) in results.items():
         print(f"\n{corner} ({seconds:.0f} s)")
-        for clock, (registers, mean) in means.items():
+        for clock, (registers, mean, least, most) in means.items():
             mine = [row for row in rows if row[1] == clock]
             if not mine:
                 continue
@@ -153,7 +154,8 @@ def main():
             limit = limits[clock][0]
             arrivals = [row[3] for row in mine]
             worst = max(mine, key=lambda row: abs(row[3] - mean))
-            print(f"{clock}: insertion delay {mean:.1f} ps (mean of {registers} registers), {len(mine)} port "
+            print(f"{clock}: insertion delay {mean:.1f} ps (mean of {registers} registers, {least:.1f} to "
+                  f"{most:.1f} ps), {len(mine)} port "
                   f"registers from {min(arrivals):.1f} to {max(arrivals):.1f} ps, worst {worst[3] - mean:+.1f} ps "
                   f"at {worst[0]} ({', '.join(worst[2])})")
             groups = {}

@@ -66,13 +66,20 @@ foreach port [all_outputs] {
 # Arrivals, and their mean over every register of the clock
 set totals {}
 set counts {}
+set least {}
+set most {}
 dict for {cell pin} $clock_pins {
   set clock [dict get $clock_of $cell]
+  set arrival [get_property $pin arrival_max_rise]
   if {![dict exists $totals $clock]} {
     dict set totals $clock 0.0
+    dict set least $clock $arrival
+    dict set most $clock $arrival
   }
   dict incr counts $clock
-  dict set totals $clock [expr {[dict get $totals $clock] + [get_property $pin arrival_max_rise]}]
+  dict set totals $clock [expr {[dict get $totals $clock] + $arrival}]
+  dict set least $clock [expr {min([dict get $least $clock], $arrival)}]
+  dict set most $clock [expr {max([dict get $most $clock], $arrival)}]
 }
 set channel [open $::env(SKEW_TABLE) w]
 puts $channel "register\tclock\tports\tarrival_ps"
@@ -82,5 +89,6 @@ dict for {cell ports} $port_of {
 }
 close $channel
 dict for {clock count} $counts {
-  puts [format "Skew clock %s registers %d mean %.2f" $clock $count [expr {[dict get $totals $clock] / $count}]]
+  puts [format "Skew clock %s registers %d mean %.2f least %.2f most %.2f" $clock $count \
+    [expr {[dict get $totals $clock] / $count}] [dict get $least $clock] [dict get $most $clock]]
 }
