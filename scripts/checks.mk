@@ -9,7 +9,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 .PHONY: check-session-ir check-session-ir-faults check-port-skew check-scan-shift-routed
 .PHONY: $(addprefix check-session-ir-,$(CHECK_LEVELS)) $(addprefix check-port-skew-,$(CHECK_LEVELS))
 .PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
-.PHONY: check-budgets check-budgets-faults budget-tables
+.PHONY: check-budgets check-budgets-faults check-budget-view-faults budget-tables
 .PHONY: check-ring-pins check-ring-pins-faults ring-pin-table
 .PHONY: check-bist-netlist check-bist-netlist-faults test-tables check-test-tables
 
@@ -84,6 +84,10 @@ check-budgets:
 # from check-faults because only routed levels give flat timing
 check-budgets-faults:
 	python3 tests/checks/faults.py --budgets $(FLAT_REPORTS)
+
+# The budget view on a small made-up view and slack table, good and spoiled
+check-budget-view-faults:
+	python3 tests/checks/budget_view_faults.py
 
 # The budget tables of the budgets document, from the same reports
 budget-tables:
