@@ -663,18 +663,83 @@ The cause is the top's flow, not the shares. The top was laid out on the partiti
 views, and its repair stopped wherever the whole path had slack, so it used whatever a partition
 left over behind a port; every overrun had slack inside the partition. Each time the top was
 laid out again the overruns moved, as the query outputs did after their move from 620 to 680 ps.
-The top therefore now lays out on budget views of the partitions (``scripts/budget_view.py``):
-each partition writes the worst setup and hold slack of every port against its budget in the
-session that writes its view, and the top's flow reads a copy of the view in which each port's
-arcs move by that slack (setup and clock-to-output arcs later at SS, hold arcs later and
-clock-to-output arcs earlier at FF). The top then sees each partition spend its share, and the
-flow's own slack, on which the hand-off stops, stands in for the budget check during layout. The
-two measures differ in detail: the budget check counts from the mean clock arrival at a
-partition's registers, the budget view from the register that the partition's constraints take
-as reference, so ``make check-budgets`` still judges the result. The top's sign-off,
-flat timing and hand-off read the real views. The run record Budget views gives the trial on the
-partitions of the run at 9a07903, and the make signoff run at c257ecf was the first whole run with
-them. The make signoff run at 837fa78 gave the same layouts, and its figures stand above.
+The top therefore now lays out on budget views of the partitions (``scripts/budget_view.py``).
+The session that writes a partition's view also writes the partition's slack against its budget
+for every port, clock pin and edge of the port, setup and hold apart, and the top's flow reads a
+copy of the view in which every arc moves by its own slack. An input's setup and hold constraints
+rise by the setup and hold slack of the same edge. The view gives each output two clock-to-output
+arcs, and the timer takes the earlier one for hold and the later one for setup, so the later arc
+rises by the output's setup slack and the earlier one falls by its hold slack, to no less than 0.
+Both corners' views move in the same way, and an arc whose slack is negative or infinite keeps the
+partition's real timing. The top then sees each partition spend exactly its share on every arc,
+and the flow's own slack, on which the hand-off stops, stands in for the budget check during
+layout. The two measures differ in detail: the budget check counts from the mean clock arrival at
+a partition's registers, the budget view from the register that the partition's constraints take
+as reference, so ``make check-budgets`` still judges the result. The top's sign-off, flat timing
+and hand-off read the real views. The run record Budget views gives the trial on the partitions
+of the run at 9a07903, and the make signoff run at c257ecf was the first whole run with them. The
+make signoff run at 837fa78 gave the same layouts, and its figures stand above.
+
+The views of those runs moved every arc of a port by the port's worst slack, and each corner's
+view moved only its own part: at SS both clock-to-output arcs rose by the setup slack, and at FF
+both fell by the hold slack. The top's hold at SS therefore saw a bank output about 230 ps later
+on average than its budget allows, and its setup at FF about 270 ps earlier. At FF an input's rise
+and fall constraints shared the slack of the worse edge, so a bank input's rising edge was held
+11.5 ps less on average (13.5 ps at most) than its own budget asks. The per-arc views of
+6c9b6dd were tried on the partitions of the run at 837fa78, rebuilt unchanged, with the top laid
+out once on them and judged on sign-off's parasitics and the partitions' real views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Per-port views, make signoff run at 837fa78
+     - Per-arc views, top laid out at 6c9b6dd
+   * - The top's hold buffers (``make report-hold``)
+     - 5,623
+     - 5,946
+   * - of them on the partitions' paths
+     - 675
+     - 637
+   * - least hold slack of those paths without their buffers, FF
+     - +34.5 ps
+     - +45.0 ps
+   * - The top's cells (``make report-cells``)
+     - 25,521
+     - 25,746
+   * - Flow slack of the handed-off stage on the budget views, setup and hold
+     - +0.2 ps, +19.5 ps
+     - +1.1 ps, +12.8 ps
+   * - Sign-off slack on the real views, setup at SS and hold at FF
+     - +22.7 ps, +17.3 ps
+     - +82.5 ps, +19.7 ps
+   * - Flat timing, setup and hold
+     - +20.7 ps, +11.7 ps
+     - +60.0 ps, +11.7 ps
+   * - ``make check-budgets``, least setup margin
+     - 13.8 ps (bank ``scan_out*``)
+     - 25.7 ps (bank ``scan_out*``)
+   * - ``make check-budgets``, least hold margin
+     - 18.0 ps (bank ``wbus_*``)
+     - 19.1 ps (control's request inputs)
+   * - The top's port register furthest from the mean, SS and FF
+     - +24.5 ps, +33.0 ps
+     - -19.3 ps, +21.7 ps
+
+The budget check and its fault case pass on the new top, and so do sign-off's ``parasitics``,
+``slack``, ``electrical`` and ``clocks`` groups of the top; its other groups were not run. The
+partitions' paths keep 38 fewer hold buffers, and without them would still keep 45.0 ps of hold
+on the real views. Per-arc views therefore do not remove those buffers. The minimum delays of 0
+in the budgets ask the top to hold every partition path on its own side of the pin, whatever the
+partition adds behind it, and the per-arc views make that demand exact rather than smaller.
+
+The top's own groups moved far more than the partitions', on paths that meet no partition pin:
+the write buffer's registers among themselves took 2,691 hold buffers against 1,336, and the ring
+inputs 211 against 1,139. The top's synthesis reads the partitions' views, so the whole layout
+starts from another netlist and these counts move with it. One layout cannot tell that variation
+apart from the effect of the views. The flow's hold slack of 12.8 ps falls short of the ECO's
+20 ps target, which yields to the ECO's 10 ps setup margin where the flow's setup slack is only
+1.1 ps.
 
 How the budgets were settled
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
