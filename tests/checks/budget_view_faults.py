@@ -114,6 +114,25 @@ THIRD = """    pin("p") {
 """
 THIRD_ROWS = ["p\toutput\tclk\trise\t1.000\t1.000", "p\toutput\tclk\tfall\t1.000\t1.000"]
 
+# An output with one clock-to-output arc, which moves as the corner's own
+# part: by the setup slack at the slow corner and the hold slack at the fast
+SINGLE = """    pin("r") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_2) {
+ values("40.00,45.00");
+        }
+        cell_fall(template_2) {
+ values("42.00,47.00");
+        }
+      }
+    }
+"""
+SINGLE_ROWS = ["r\toutput\tclk\trise\t3.000\t2.000", "r\toutput\tclk\tfall\t3.000\t2.000"]
+SINGLE_MOVED = {"slow": ['"43.00,48.00"', '"45.00,50.00"'], "fast": ['"38.00,43.00"', '"40.00,45.00"']}
+
 # Every table's values in order. A hold slack of -2 ps and an infinite setup
 # slack move nothing, and 45 ps of hold takes the early fall arc below 0 at
 # its first value, which is held at 0.
@@ -164,7 +183,17 @@ def main():
         if status != 0 or values(out.read_text()) != EXPECTED:
             failures.append(f"good view at the slow corner: exit {status}")
 
+        for corner, moved in SINGLE_MOVED.items():
+            status, output, out = run(folder, VIEW.replace('    pin("clk") {', SINGLE + '    pin("clk") {', 1),
+                                      [*ROWS.values(), *SINGLE_ROWS], corner=corner)
+            got = values(out.read_text()) if status == 0 else []
+            if got != EXPECTED + moved:
+                failures.append(f"one clock-to-output arc at the {corner} corner: exit {status}, values {got[-2:]}")
+
         bad = {
+            "a table of the old per-port kind": (VIEW, ["port\tdirection\tslack_max\tslack_min",
+                                                        "q\toutput\t11.000\t4.000"],
+                                                 "the columns are not port direction related_pin"),
             "a row missing": (VIEW, [row for key, row in ROWS.items() if key != ("q", "rise")],
                               "port q has a cell_rise arc from clk to move and no slack"),
             "an unreadable slack": (VIEW, [*ROWS.values()][:3] + ["q\toutput\tclk\tfall\tlate\t45.000"],
