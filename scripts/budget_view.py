@@ -132,9 +132,9 @@ def read_view(lines):
                 frames[-1]["timing"]["related_pin"] = value
             elif attribute == "timing_type" and "timing" in frames[-1]:
                 frames[-1]["timing"]["type"] = value
-        if table is not None and (stripped.startswith("values(") or in_values):
+        if table is not None and ("values(" in stripped or in_values):
             table.append(number)
-            in_values = not stripped.endswith(");")
+            in_values = ");" not in stripped
         for _ in range(line.count("}")):
             if not frames:
                 raise ViewError(f"line {number + 1}: a brace closes no group")

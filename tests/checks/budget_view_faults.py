@@ -133,6 +133,19 @@ SINGLE = """    pin("r") {
 SINGLE_ROWS = ["r\toutput\tclk\trise\t3.000\t2.000", "r\toutput\tclk\tfall\t3.000\t2.000"]
 SINGLE_MOVED = {"slow": ['"43.00,48.00"', '"45.00,50.00"'], "fast": ['"38.00,43.00"', '"40.00,45.00"']}
 
+# An input whose tables each stand on one line
+ONE_LINE = """    pin("s") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) { values("5.00"); }
+        fall_constraint(scalar) { values("6.00"); }
+      }
+    }
+"""
+ONE_LINE_ROWS = ["s\tinput\tclk\trise\t1.000\t1.000", "s\tinput\tclk\tfall\t2.000\t1.000"]
+
 # Every table's values in order. A hold slack of -2 ps and an infinite setup
 # slack move nothing, and 45 ps of hold takes the early fall arc below 0 at
 # its first value, which is held at 0.
@@ -158,10 +171,9 @@ def values(text):
     found = []
     for line in text.splitlines():
         line = line.strip()
-        if line.startswith("values("):
-            line = line[len("values("):]
+        line = line[line.index("values(") + len("values("):] if "values(" in line else line
         if line.startswith('"'):
-            found.append(line.rstrip(',\\);'))
+            found.append(line.split(")")[0].rstrip(",\\"))
     return found
 
 
@@ -189,6 +201,12 @@ def main():
             got = values(out.read_text()) if status == 0 else []
             if got != EXPECTED + moved:
                 failures.append(f"one clock-to-output arc at the {corner} corner: exit {status}, values {got[-2:]}")
+
+        status, output, out = run(folder, VIEW.replace('    pin("clk") {', ONE_LINE + '    pin("clk") {', 1),
+                                  [*ROWS.values(), *ONE_LINE_ROWS])
+        got = values(out.read_text()) if status == 0 else []
+        if got != EXPECTED + ['"6.00"', '"8.00"']:
+            failures.append(f"tables on one line: exit {status}, values {got[-2:]}")
 
         bad = {
             "a table of the old per-port kind": (VIEW, ["port\tdirection\tslack_max\tslack_min",
