@@ -166,6 +166,8 @@ source $::env(COMMON_DIR)/flow_modes.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(COMMON_DIR)/scan_restitch.tcl
+
 # Timing repair
 repair_timing_helper
 detailed_placement

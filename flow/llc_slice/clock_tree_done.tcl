@@ -356,6 +356,8 @@ source [file join [file dirname [info script]] .. common flow_modes.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] .. common scan_restitch.tcl]
+
 # Timing repair
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
