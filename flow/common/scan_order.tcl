@@ -98,7 +98,7 @@ if {![llength $outputs]} {
 
 set summary [open $::env(SCAN_CHAINS_OUT) w]
 set order [open $::env(SCAN_FLOPS_OUT) w]
-puts $summary "chain\tscan_in\tscan_out\tclock\tflops\tinverted"
+puts $summary "chain\tscan_in\tscan_out\tclock\tflops\tinverted\tlockups"
 puts $order "chain\tposition\tinstance"
 set total 0
 foreach pair $outputs {
@@ -106,6 +106,7 @@ foreach pair $outputs {
   set scan_in "scan_in\[$chain\]"
   set flops {}
   set inversions 0
+  set lockups 0
   set clock ""
   set net [$port getNet]
   for {set step 0} {1} {incr step} {
@@ -141,6 +142,10 @@ foreach pair $outputs {
       incr inversions
       set clock [clock_port [$inst findITerm CLK]]
       set net [[$inst findITerm SI] getNet]
+    } elseif {[string match DLL* [$master getName]]} {
+      # A lockup latch between two clock branches holds the bit and passes it on.
+      incr lockups
+      set net [[$inst findITerm D] getNet]
     } else {
       set input [single_input $inst]
       # CKINVDC is the kit's clock inverter, which the top's repair also uses on data nets.
@@ -156,7 +161,7 @@ foreach pair $outputs {
 
   # Inverted: what enters scan_in leaves scan_out complemented.
   set inverted [expr {$inversions % 2 ? "yes" : "no"}]
-  puts $summary [join [list $chain $scan_in [$port getName] $clock [llength $flops] $inverted] \t]
+  puts $summary [join [list $chain $scan_in [$port getName] $clock [llength $flops] $inverted $lockups] \t]
   set position 0
   foreach flop $flops {
     puts $order "$chain\t$position\t$flop"
