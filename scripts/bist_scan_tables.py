@@ -61,6 +61,25 @@ def result_bits(tracers):
     return rows, problems
 
 
+LOCKUP = re.compile(r"^DLL")
+
+
+def through_lockups(tracer, net):
+    """The source of a scan input past buffers, inverters and lockup latches, with the inverters
+    and latches passed. A latch must be clocked from the clock net of the flop that drives it."""
+    latches = 0
+    source, inversions = tracer.through_buffers(net)
+    while source[0] == "cell" and LOCKUP.match(tracer.cell(source[1])):
+        latch = source[1]
+        source, inverters = tracer.through_buffers(tracer.net(latch, "D"))
+        inversions += inverters
+        latches += 1
+        if source[0] != "cell" or tracer.net(source[1], "CLK") != tracer.net(latch, "CLK"):
+            raise CheckError(f"{tracer.module.name}: lockup latch {latch} is not clocked with the flop "
+                             f"before it, {source}")
+    return source, inversions, latches
+
+
 def chain_links(tracer, chains):
     """Length, inversion and clock of each chain of one level, checked link by link from its
     scan-in port to its scan-out port"""
@@ -72,9 +91,11 @@ def chain_links(tracer, chains):
                 raise CheckError(f"{tracer.module.name} chain {number}: no flop {label} in the netlist")
 
         inversions = len(labels)
+        lockups = 0
         expected = ("port", f"scan_in[{number}]")
         for label in labels:
-            source, inverters = tracer.through_buffers(tracer.net(label, "SI"))
+            source, inverters, latches = through_lockups(tracer, tracer.net(label, "SI"))
+            lockups += latches
             if source[:2] != expected[:2]:
                 raise CheckError(f"{tracer.module.name} chain {number}: SI of {label} comes from {source}, "
                                  f"not {expected}")
@@ -89,14 +110,18 @@ def chain_links(tracer, chains):
         clocks = {tracer.clock_root(tracer.net(label, "CLK")) for label in labels}
         if len(clocks) != 1 or next(iter(clocks))[0] != "port":
             raise CheckError(f"{tracer.module.name} chain {number}: clocked from {sorted(clocks)}")
-        found[number] = {"flops": len(labels), "inverts": inversions % 2 == 1, "clock": next(iter(clocks))[1]}
+        found[number] = {"flops": len(labels), "inverts": inversions % 2 == 1, "clock": next(iter(clocks))[1],
+                         "lockups": lockups}
     return found
 
 
 def chain_file(level):
-    """The chain file handed off with the routed level, else the one beside its database"""
-    handed = final_dir(level) / "scan_chains.tsv"
-    return handed if handed.exists() else results_dir(level) / "scan_chains.tsv"
+    """The chain file handed off with the routed level, else the order on the clock tree beside
+    its database, else the order of placement"""
+    for path in (final_dir(level) / "scan_chains.tsv", results_dir(level) / "scan_chains_tree.tsv"):
+        if path.exists():
+            return path
+    return results_dir(level) / "scan_chains.tsv"
 
 
 def scan_chains(tracers, files):
@@ -127,7 +152,8 @@ def scan_chains(tracers, files):
                 raise CheckError(f"scan_in[{number}] reaches two chains")
             inverts = chain["inverts"] ^ ((inverters_in + inverters_out) % 2 == 1)
             rows[number] = {"top": number, "instance": instance, "level": partition, "inner": inner,
-                            "flops": chain["flops"], "inverts": inverts, "clock": clock[1]}
+                            "flops": chain["flops"], "inverts": inverts, "clock": clock[1],
+                            "lockups": chain["lockups"]}
     if sorted(rows) != list(range(width)):
         missing = sorted(set(range(width)) - set(rows))
         raise CheckError(f"the top's scan ports {missing} reach no chain")
@@ -155,19 +181,21 @@ def chain_table(rows):
     for row in rows:
         ports = f"scan_in[{row['top']}], scan_out[{row['top']}]"
         inner = f"scan_in[{row['inner']}], scan_out[{row['inner']}]"
-        body.append((ports, row["instance"], row["level"], inner, row["flops"],
+        body.append((ports, row["instance"], row["level"], inner, row["flops"], row["lockups"],
                      "yes" if row["inverts"] else "no", row["clock"]))
-    return table(("Top ports", "Instance", "Level", "Level ports", "Flops", "Inverts", "Clock"), body)
+    return table(("Top ports", "Instance", "Level", "Level ports", "Flops", "Lockups", "Inverts", "Clock"), body)
 
 
 def summary_table(rows):
     body = []
     for level in (*PARTITIONS, "llc_slice"):
         for clock in sorted({row["clock"] for row in rows if row["level"] == level}):
-            lengths = {(row["inner"], row["flops"]) for row in rows if row["level"] == level and row["clock"] == clock}
-            flops = [length for _, length in lengths]
-            body.append((level, clock, len(flops), sum(flops), min(flops), max(flops)))
-    return table(("Level", "Clock", "Chains", "Flops", "Shortest", "Longest"), body)
+            chains = {(row["inner"], row["flops"], row["lockups"])
+                      for row in rows if row["level"] == level and row["clock"] == clock}
+            flops = [length for _, length, _ in chains]
+            lockups = sum(count for _, _, count in chains)
+            body.append((level, clock, len(flops), sum(flops), min(flops), max(flops), lockups))
+    return table(("Level", "Clock", "Chains", "Flops", "Shortest", "Longest", "Lockups"), body)
 
 
 def replace_block(text, name, content):

@@ -39,10 +39,14 @@ def routed_netlist(level):
 
 
 def chain_file(level, routed):
-    """The chain file handed off with the layout, else the flow's own"""
+    """The chain file handed off with the layout, else the order on the clock tree, else the
+    order of placement"""
     handed = final_dir(level) / "scan_chains.tsv"
+    tree = results_dir(level) / "scan_chains_tree.tsv"
     if routed and handed.exists():
         return handed
+    if routed and tree.exists():
+        return tree
     return results_dir(level) / "scan_chains.tsv"
 
 
