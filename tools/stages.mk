@@ -30,7 +30,7 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(COMMON_DIR)/fl
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(PRE_TAPCELL_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_TCL) $(COMMON_DIR)/scan_chains.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE) $(PROJECT_DIR)/flow/common/scan_restitch.tcl
 ifneq ($(PRE_FLOORPLAN_TCL),)
 $(RESULTS_DIR)/2_1_floorplan.odb $(RESULTS_DIR)/3_3_place_gp.odb: $(COMMON_DIR)/constraints_session.tcl $(COMMON_DIR)/check_power.tcl
 endif
@@ -134,8 +134,10 @@ $(HANDOFF_DIR)/stage: FORCE
 # told that 1_2_yosys.v is old and would never copy it again.
 $(HANDOFF_DIR)/synth.v: $(NETLIST) $(HANDOFF_DIR)/stage
 	cp $< $@
-$(HANDOFF_DIR)/scan_chains.tsv: $(RESULTS_DIR)/scan_chains.tsv $(HANDOFF_DIR)/stage
-	cp $< $@
+# The chains are ordered again on the clock tree, and that order is the one
+# of the routed layout.
+$(HANDOFF_DIR)/scan_chains.tsv: $(RESULTS_DIR)/scan_chains.tsv $(RESULTS_DIR)/4_1_cts.odb $(HANDOFF_DIR)/stage
+	if [ -f $(RESULTS_DIR)/scan_chains_tree.tsv ]; then cp $(RESULTS_DIR)/scan_chains_tree.tsv $@; else cp $< $@; fi
 $(HANDOFF_DIR)/final.def: $(RESULTS_DIR)/$(HANDOFF_STAGE).def $(HANDOFF_DIR)/stage
 	cp $< $@
 $(HANDOFF_DIR)/final.gds: $(if $(filter 6_final,$(HANDOFF_STAGE)),$(GDS_DONE),$(RESULTS_DIR)/$(HANDOFF_STAGE).gds) $(HANDOFF_DIR)/stage
