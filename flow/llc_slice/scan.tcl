@@ -135,6 +135,40 @@ while {$y < $top} {
 }
 puts "Scan enable tree: [llength [dict get $bands north]] flops in the north band, [llength [dict get $bands south]] in the south band on $repeaters repeaters"
 
+# Ports with no buffer
+# qry_rsp_valid reaches an AND gate straight from its pin. The release
+# passed the port buffer check only because the hold repair after the tree
+# happened to put a buffer there, and a layout whose repair does not needs
+# one of its own. Every signal port whose net holds logic and no buffer or
+# inverter gets one here.
+set buffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk cfg_clk}} {
+    continue
+  }
+  set logic 0
+  set buffer 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      incr buffer
+    } else {
+      incr logic
+    }
+  }
+  if {$logic > 0 && $buffer == 0} {
+    port_buffer $bterm
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    [[ord::get_db_block] findInst ${name}_port_buffer] setDoNotTouch 1
+    lappend buffered [$bterm getName]
+  }
+}
+puts "Ports buffered here: [llength $buffered] ([join $buffered {, }])"
+
 # Port buffers stay. Sign-off wants a buffer between each port and the logic
 # behind it, and under the partitions' budget views the timing repair after
 # placement removed those of qry_credit and qry_rsp_valid. The buffers that
