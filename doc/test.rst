@@ -274,14 +274,14 @@ own ports. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` at the top. The b
 
 .. begin generated chain-summary
 
-=========  =======  ======  =====  ========  =======
-Level      Clock    Chains  Flops  Shortest  Longest
-=========  =======  ======  =====  ========  =======
-llc_bank   clk      16      3731   231       234
-llc_ctrl   clk      10      3072   307       308
-llc_slice  cfg_clk  2       56     28        28
-llc_slice  clk      14      4412   315       316
-=========  =======  ======  =====  ========  =======
+=========  =======  ======  =====  ========  =======  =======
+Level      Clock    Chains  Flops  Shortest  Longest  Lockups
+=========  =======  ======  =====  ========  =======  =======
+llc_bank   clk      16      3731   231       234      0
+llc_ctrl   clk      10      3072   307       308      0
+llc_slice  cfg_clk  2       56     28        28       0
+llc_slice  clk      14      4412   315       316      100
+=========  =======  ======  =====  ========  =======  =======
 
 .. end generated chain-summary
 
@@ -289,6 +289,21 @@ Every chain is within the specification's limit of 400 flops. The scan flop of t
 (``SDFHx1`` and its larger sizes) has only an inverted output, and nothing else inverts on the
 chains, so a chain of odd length inverts: the bit that leaves ``scan_out[k]`` is the complement
 of the bit shifted in at ``scan_in[k]`` as many cycles earlier as the chain has flops.
+
+Placement decides which flops form a chain. Once the clock tree is built, and before the timing
+repair that follows it, each chain is ordered again (``flow/common/scan_restitch.tcl``): its flops
+are taken by the clock gate above them, then by the tree's leaf buffer, and each run of them by
+place, starting from the chain's scan-in port. Two flops next to each other in a chain then share
+as much of the tree as the chain allows, so a link has little skew and few hold buffers. Where a
+chain still passes from one clock gate's branch to another's, a lockup latch (``DLLx1``, named
+``scan_lockup_K_N``) stands between the two flops. It is clocked from the clock net of the flop
+before it and is open while the clock is low, so it keeps that flop's new bit back until the
+falling edge and the flop after it has half a period of hold on the link. A latch holds no bit
+of its own, and a chain still shifts one bit a cycle per flop. Only the top's write buffer has
+clock gates (its eight entries and its head), so the latches stand at the top alone. A chain's
+head is not given a latch: the hold of a ``scan_in`` port is set against the early reference
+clock of the port budgets, and a latch on the head flop's own clock would close on the same
+edge.
 
 Shift
 ~~~~~
@@ -320,110 +335,113 @@ Chains
 ~~~~~~
 
 The summary above and the table below come from the same script as the result bits. It reads the
-routed netlists and the chain files that the flow writes beside the routed databases of the make
-signoff run at b6c443a (in ``build/NAME/final/`` for the partitions, and in the flow's results
-folder for the top, which hands off no chain file). For every chain the script follows each link
-from the scan-in port through the flops in their shift order to the scan-out port, counts the
-inverters on the way, and follows every flop's clock back to a port. At the top it follows each
+routed netlists and the chain files that the flow writes beside the routed databases: those of
+release 1.3 for the partitions (the make signoff run at 837fa78, in ``build/NAME/final/``), and
+for the top those of its layout on the release's partition views at 74f07fa, from the run
+record "Scan chains on the clock tree" (in the flow's results folder, which holds the order on the clock tree, since the top hands off no
+chain file). For every chain the script follows each link from the scan-in port through the flops
+in their shift order to the scan-out port, counts the inverters and lockup latches on the way,
+checks that each latch is clocked from the net of the flop before it, and follows every flop's
+clock back to a port. At the top it follows each
 partition's chain ports to the top's own. "Level ports" are the chain's ports on the level that
 holds it.
 
 .. begin generated chains
 
-=========================  ========  =========  =========================  =====  =======  =======
-Top ports                  Instance  Level      Level ports                Flops  Inverts  Clock
-=========================  ========  =========  =========================  =====  =======  =======
-scan_in[0], scan_out[0]    u_bank0   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
-scan_in[1], scan_out[1]    u_bank0   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[2], scan_out[2]    u_bank0   llc_bank   scan_in[2], scan_out[2]    234    no       clk
-scan_in[3], scan_out[3]    u_bank0   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
-scan_in[4], scan_out[4]    u_bank0   llc_bank   scan_in[4], scan_out[4]    234    no       clk
-scan_in[5], scan_out[5]    u_bank0   llc_bank   scan_in[5], scan_out[5]    232    no       clk
-scan_in[6], scan_out[6]    u_bank0   llc_bank   scan_in[6], scan_out[6]    234    no       clk
-scan_in[7], scan_out[7]    u_bank0   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[8], scan_out[8]    u_bank0   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
-scan_in[9], scan_out[9]    u_bank0   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[10], scan_out[10]  u_bank0   llc_bank   scan_in[10], scan_out[10]  232    no       clk
-scan_in[11], scan_out[11]  u_bank0   llc_bank   scan_in[11], scan_out[11]  234    no       clk
-scan_in[12], scan_out[12]  u_bank0   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
-scan_in[13], scan_out[13]  u_bank0   llc_bank   scan_in[13], scan_out[13]  234    no       clk
-scan_in[14], scan_out[14]  u_bank0   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
-scan_in[15], scan_out[15]  u_bank0   llc_bank   scan_in[15], scan_out[15]  234    no       clk
-scan_in[16], scan_out[16]  u_bank1   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
-scan_in[17], scan_out[17]  u_bank1   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[18], scan_out[18]  u_bank1   llc_bank   scan_in[2], scan_out[2]    234    no       clk
-scan_in[19], scan_out[19]  u_bank1   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
-scan_in[20], scan_out[20]  u_bank1   llc_bank   scan_in[4], scan_out[4]    234    no       clk
-scan_in[21], scan_out[21]  u_bank1   llc_bank   scan_in[5], scan_out[5]    232    no       clk
-scan_in[22], scan_out[22]  u_bank1   llc_bank   scan_in[6], scan_out[6]    234    no       clk
-scan_in[23], scan_out[23]  u_bank1   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[24], scan_out[24]  u_bank1   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
-scan_in[25], scan_out[25]  u_bank1   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[26], scan_out[26]  u_bank1   llc_bank   scan_in[10], scan_out[10]  232    no       clk
-scan_in[27], scan_out[27]  u_bank1   llc_bank   scan_in[11], scan_out[11]  234    no       clk
-scan_in[28], scan_out[28]  u_bank1   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
-scan_in[29], scan_out[29]  u_bank1   llc_bank   scan_in[13], scan_out[13]  234    no       clk
-scan_in[30], scan_out[30]  u_bank1   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
-scan_in[31], scan_out[31]  u_bank1   llc_bank   scan_in[15], scan_out[15]  234    no       clk
-scan_in[32], scan_out[32]  u_bank2   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
-scan_in[33], scan_out[33]  u_bank2   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[34], scan_out[34]  u_bank2   llc_bank   scan_in[2], scan_out[2]    234    no       clk
-scan_in[35], scan_out[35]  u_bank2   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
-scan_in[36], scan_out[36]  u_bank2   llc_bank   scan_in[4], scan_out[4]    234    no       clk
-scan_in[37], scan_out[37]  u_bank2   llc_bank   scan_in[5], scan_out[5]    232    no       clk
-scan_in[38], scan_out[38]  u_bank2   llc_bank   scan_in[6], scan_out[6]    234    no       clk
-scan_in[39], scan_out[39]  u_bank2   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[40], scan_out[40]  u_bank2   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
-scan_in[41], scan_out[41]  u_bank2   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[42], scan_out[42]  u_bank2   llc_bank   scan_in[10], scan_out[10]  232    no       clk
-scan_in[43], scan_out[43]  u_bank2   llc_bank   scan_in[11], scan_out[11]  234    no       clk
-scan_in[44], scan_out[44]  u_bank2   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
-scan_in[45], scan_out[45]  u_bank2   llc_bank   scan_in[13], scan_out[13]  234    no       clk
-scan_in[46], scan_out[46]  u_bank2   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
-scan_in[47], scan_out[47]  u_bank2   llc_bank   scan_in[15], scan_out[15]  234    no       clk
-scan_in[48], scan_out[48]  u_bank3   llc_bank   scan_in[0], scan_out[0]    231    yes      clk
-scan_in[49], scan_out[49]  u_bank3   llc_bank   scan_in[1], scan_out[1]    233    yes      clk
-scan_in[50], scan_out[50]  u_bank3   llc_bank   scan_in[2], scan_out[2]    234    no       clk
-scan_in[51], scan_out[51]  u_bank3   llc_bank   scan_in[3], scan_out[3]    233    yes      clk
-scan_in[52], scan_out[52]  u_bank3   llc_bank   scan_in[4], scan_out[4]    234    no       clk
-scan_in[53], scan_out[53]  u_bank3   llc_bank   scan_in[5], scan_out[5]    232    no       clk
-scan_in[54], scan_out[54]  u_bank3   llc_bank   scan_in[6], scan_out[6]    234    no       clk
-scan_in[55], scan_out[55]  u_bank3   llc_bank   scan_in[7], scan_out[7]    233    yes      clk
-scan_in[56], scan_out[56]  u_bank3   llc_bank   scan_in[8], scan_out[8]    233    yes      clk
-scan_in[57], scan_out[57]  u_bank3   llc_bank   scan_in[9], scan_out[9]    234    no       clk
-scan_in[58], scan_out[58]  u_bank3   llc_bank   scan_in[10], scan_out[10]  232    no       clk
-scan_in[59], scan_out[59]  u_bank3   llc_bank   scan_in[11], scan_out[11]  234    no       clk
-scan_in[60], scan_out[60]  u_bank3   llc_bank   scan_in[12], scan_out[12]  233    yes      clk
-scan_in[61], scan_out[61]  u_bank3   llc_bank   scan_in[13], scan_out[13]  234    no       clk
-scan_in[62], scan_out[62]  u_bank3   llc_bank   scan_in[14], scan_out[14]  233    yes      clk
-scan_in[63], scan_out[63]  u_bank3   llc_bank   scan_in[15], scan_out[15]  234    no       clk
-scan_in[64], scan_out[64]  u_ctrl    llc_ctrl   scan_in[0], scan_out[0]    307    yes      clk
-scan_in[65], scan_out[65]  u_ctrl    llc_ctrl   scan_in[1], scan_out[1]    307    yes      clk
-scan_in[66], scan_out[66]  u_ctrl    llc_ctrl   scan_in[2], scan_out[2]    307    yes      clk
-scan_in[67], scan_out[67]  u_ctrl    llc_ctrl   scan_in[3], scan_out[3]    307    yes      clk
-scan_in[68], scan_out[68]  u_ctrl    llc_ctrl   scan_in[4], scan_out[4]    308    no       clk
-scan_in[69], scan_out[69]  u_ctrl    llc_ctrl   scan_in[5], scan_out[5]    307    yes      clk
-scan_in[70], scan_out[70]  u_ctrl    llc_ctrl   scan_in[6], scan_out[6]    307    yes      clk
-scan_in[71], scan_out[71]  u_ctrl    llc_ctrl   scan_in[7], scan_out[7]    307    yes      clk
-scan_in[72], scan_out[72]  u_ctrl    llc_ctrl   scan_in[8], scan_out[8]    307    yes      clk
-scan_in[73], scan_out[73]  u_ctrl    llc_ctrl   scan_in[9], scan_out[9]    308    no       clk
-scan_in[74], scan_out[74]  top       llc_slice  scan_in[74], scan_out[74]  315    yes      clk
-scan_in[75], scan_out[75]  top       llc_slice  scan_in[75], scan_out[75]  315    yes      clk
-scan_in[76], scan_out[76]  top       llc_slice  scan_in[76], scan_out[76]  315    yes      clk
-scan_in[77], scan_out[77]  top       llc_slice  scan_in[77], scan_out[77]  315    yes      clk
-scan_in[78], scan_out[78]  top       llc_slice  scan_in[78], scan_out[78]  315    yes      clk
-scan_in[79], scan_out[79]  top       llc_slice  scan_in[79], scan_out[79]  315    yes      clk
-scan_in[80], scan_out[80]  top       llc_slice  scan_in[80], scan_out[80]  316    no       clk
-scan_in[81], scan_out[81]  top       llc_slice  scan_in[81], scan_out[81]  315    yes      clk
-scan_in[82], scan_out[82]  top       llc_slice  scan_in[82], scan_out[82]  315    yes      clk
-scan_in[83], scan_out[83]  top       llc_slice  scan_in[83], scan_out[83]  315    yes      clk
-scan_in[84], scan_out[84]  top       llc_slice  scan_in[84], scan_out[84]  315    yes      clk
-scan_in[85], scan_out[85]  top       llc_slice  scan_in[85], scan_out[85]  315    yes      clk
-scan_in[86], scan_out[86]  top       llc_slice  scan_in[86], scan_out[86]  315    yes      clk
-scan_in[87], scan_out[87]  top       llc_slice  scan_in[87], scan_out[87]  316    no       clk
-scan_in[88], scan_out[88]  top       llc_slice  scan_in[88], scan_out[88]  28     no       cfg_clk
-scan_in[89], scan_out[89]  top       llc_slice  scan_in[89], scan_out[89]  28     no       cfg_clk
-=========================  ========  =========  =========================  =====  =======  =======
+=========================  ========  =========  =========================  =====  =======  =======  =======
+Top ports                  Instance  Level      Level ports                Flops  Lockups  Inverts  Clock
+=========================  ========  =========  =========================  =====  =======  =======  =======
+scan_in[0], scan_out[0]    u_bank0   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[1], scan_out[1]    u_bank0   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
+scan_in[2], scan_out[2]    u_bank0   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
+scan_in[3], scan_out[3]    u_bank0   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
+scan_in[4], scan_out[4]    u_bank0   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
+scan_in[5], scan_out[5]    u_bank0   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[6], scan_out[6]    u_bank0   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
+scan_in[7], scan_out[7]    u_bank0   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
+scan_in[8], scan_out[8]    u_bank0   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[9], scan_out[9]    u_bank0   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
+scan_in[10], scan_out[10]  u_bank0   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
+scan_in[11], scan_out[11]  u_bank0   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
+scan_in[12], scan_out[12]  u_bank0   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
+scan_in[13], scan_out[13]  u_bank0   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[14], scan_out[14]  u_bank0   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
+scan_in[15], scan_out[15]  u_bank0   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
+scan_in[16], scan_out[16]  u_bank1   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[17], scan_out[17]  u_bank1   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
+scan_in[18], scan_out[18]  u_bank1   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
+scan_in[19], scan_out[19]  u_bank1   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
+scan_in[20], scan_out[20]  u_bank1   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
+scan_in[21], scan_out[21]  u_bank1   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[22], scan_out[22]  u_bank1   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
+scan_in[23], scan_out[23]  u_bank1   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
+scan_in[24], scan_out[24]  u_bank1   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[25], scan_out[25]  u_bank1   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
+scan_in[26], scan_out[26]  u_bank1   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
+scan_in[27], scan_out[27]  u_bank1   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
+scan_in[28], scan_out[28]  u_bank1   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
+scan_in[29], scan_out[29]  u_bank1   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[30], scan_out[30]  u_bank1   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
+scan_in[31], scan_out[31]  u_bank1   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
+scan_in[32], scan_out[32]  u_bank2   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[33], scan_out[33]  u_bank2   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
+scan_in[34], scan_out[34]  u_bank2   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
+scan_in[35], scan_out[35]  u_bank2   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
+scan_in[36], scan_out[36]  u_bank2   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
+scan_in[37], scan_out[37]  u_bank2   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[38], scan_out[38]  u_bank2   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
+scan_in[39], scan_out[39]  u_bank2   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
+scan_in[40], scan_out[40]  u_bank2   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[41], scan_out[41]  u_bank2   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
+scan_in[42], scan_out[42]  u_bank2   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
+scan_in[43], scan_out[43]  u_bank2   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
+scan_in[44], scan_out[44]  u_bank2   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
+scan_in[45], scan_out[45]  u_bank2   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[46], scan_out[46]  u_bank2   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
+scan_in[47], scan_out[47]  u_bank2   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
+scan_in[48], scan_out[48]  u_bank3   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[49], scan_out[49]  u_bank3   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
+scan_in[50], scan_out[50]  u_bank3   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
+scan_in[51], scan_out[51]  u_bank3   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
+scan_in[52], scan_out[52]  u_bank3   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
+scan_in[53], scan_out[53]  u_bank3   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[54], scan_out[54]  u_bank3   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
+scan_in[55], scan_out[55]  u_bank3   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
+scan_in[56], scan_out[56]  u_bank3   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[57], scan_out[57]  u_bank3   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
+scan_in[58], scan_out[58]  u_bank3   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
+scan_in[59], scan_out[59]  u_bank3   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
+scan_in[60], scan_out[60]  u_bank3   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
+scan_in[61], scan_out[61]  u_bank3   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[62], scan_out[62]  u_bank3   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
+scan_in[63], scan_out[63]  u_bank3   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
+scan_in[64], scan_out[64]  u_ctrl    llc_ctrl   scan_in[0], scan_out[0]    307    0        yes      clk
+scan_in[65], scan_out[65]  u_ctrl    llc_ctrl   scan_in[1], scan_out[1]    307    0        yes      clk
+scan_in[66], scan_out[66]  u_ctrl    llc_ctrl   scan_in[2], scan_out[2]    307    0        yes      clk
+scan_in[67], scan_out[67]  u_ctrl    llc_ctrl   scan_in[3], scan_out[3]    307    0        yes      clk
+scan_in[68], scan_out[68]  u_ctrl    llc_ctrl   scan_in[4], scan_out[4]    308    0        no       clk
+scan_in[69], scan_out[69]  u_ctrl    llc_ctrl   scan_in[5], scan_out[5]    307    0        yes      clk
+scan_in[70], scan_out[70]  u_ctrl    llc_ctrl   scan_in[6], scan_out[6]    307    0        yes      clk
+scan_in[71], scan_out[71]  u_ctrl    llc_ctrl   scan_in[7], scan_out[7]    307    0        yes      clk
+scan_in[72], scan_out[72]  u_ctrl    llc_ctrl   scan_in[8], scan_out[8]    307    0        yes      clk
+scan_in[73], scan_out[73]  u_ctrl    llc_ctrl   scan_in[9], scan_out[9]    308    0        no       clk
+scan_in[74], scan_out[74]  top       llc_slice  scan_in[74], scan_out[74]  315    9        yes      clk
+scan_in[75], scan_out[75]  top       llc_slice  scan_in[75], scan_out[75]  315    9        yes      clk
+scan_in[76], scan_out[76]  top       llc_slice  scan_in[76], scan_out[76]  315    9        yes      clk
+scan_in[77], scan_out[77]  top       llc_slice  scan_in[77], scan_out[77]  315    9        yes      clk
+scan_in[78], scan_out[78]  top       llc_slice  scan_in[78], scan_out[78]  315    9        yes      clk
+scan_in[79], scan_out[79]  top       llc_slice  scan_in[79], scan_out[79]  315    9        yes      clk
+scan_in[80], scan_out[80]  top       llc_slice  scan_in[80], scan_out[80]  316    9        no       clk
+scan_in[81], scan_out[81]  top       llc_slice  scan_in[81], scan_out[81]  315    9        yes      clk
+scan_in[82], scan_out[82]  top       llc_slice  scan_in[82], scan_out[82]  315    9        yes      clk
+scan_in[83], scan_out[83]  top       llc_slice  scan_in[83], scan_out[83]  315    9        yes      clk
+scan_in[84], scan_out[84]  top       llc_slice  scan_in[84], scan_out[84]  315    9        yes      clk
+scan_in[85], scan_out[85]  top       llc_slice  scan_in[85], scan_out[85]  315    1        yes      clk
+scan_in[86], scan_out[86]  top       llc_slice  scan_in[86], scan_out[86]  315    0        yes      clk
+scan_in[87], scan_out[87]  top       llc_slice  scan_in[87], scan_out[87]  316    0        no       clk
+scan_in[88], scan_out[88]  top       llc_slice  scan_in[88], scan_out[88]  28     0        no       cfg_clk
+scan_in[89], scan_out[89]  top       llc_slice  scan_in[89], scan_out[89]  28     0        no       cfg_clk
+=========================  ========  =========  =========================  =====  =======  =======  =======
 
 .. end generated chains
 
