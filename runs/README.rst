@@ -42,6 +42,8 @@ make signoff at 837fa78     llc_bank  signed off    +30.8      0       +12.7  n/
 make signoff at 837fa78     llc_ctrl  signed off    +41.2      0       +11.1  n/a                   0       2,264           signoff-837fa78.rst
 make signoff at 837fa78     llc_slice signed off    +22.7      0       +17.3  n/a                   0       3,548           signoff-837fa78.rst
 make signoff at 837fa78     all       flat timing   +20.7      0       +11.7  n/a                   n/a     n/a             signoff-837fa78.rst
+scan restitch, first top    llc_slice GDS           +41.7      0       +20.3  n/a                   n/a     n/a             top-scan-lockups.rst
+scan restitch, second top   llc_slice GDS           +89.0      0       +18.5  n/a                   n/a     n/a             top-scan-lockups.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route
