@@ -11,7 +11,7 @@ TARGET_LEVELS ?= $(PARTITIONS)
 .PHONY: $(addprefix check-scan-shift-routed-,$(CHECK_LEVELS))
 .PHONY: check-budgets check-budgets-faults check-budget-view-faults budget-tables
 .PHONY: check-ring-pins check-ring-pins-faults ring-pin-table
-.PHONY: check-bist-netlist check-bist-netlist-faults test-tables check-test-tables
+.PHONY: check-bist-netlist check-bist-netlist-faults test-tables check-test-tables check-test-tables-faults
 
 # Floorplan and scan targets of the placed partitions. The top has its own
 # target, for when it is placed on the partitions' real abstracts.
@@ -74,6 +74,11 @@ test-tables:
 
 check-test-tables:
 	python3 scripts/bist_scan_tables.py --check
+
+# The same on a copy of the routed top with one lockup latch moved to
+# another clock branch
+check-test-tables-faults:
+	python3 tests/scan/lockup_fault.py
 
 # Port budgets of the partitions against the flat timing at their pins, from
 # make flat-timing and make flat-ports in FLAT_REPORTS

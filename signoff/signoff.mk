@@ -66,7 +66,7 @@ OWN_PARTITION_CHECKS = $(foreach level,llc_bank llc_ctrl,check-scan-shift-routed
 OWN_TOP_CHECKS = flat-timing flat-ports check-budgets check-floorplan-llc_slice check-scan-shift-routed-llc_slice \
 	check-port-skew-llc_slice check-targets check-xcheck check-faults check-bist-netlist \
 	check-test-tables handoff check-ring-pins report-cells report-hold report-reset check-budgets-faults \
-	check-ring-pins-faults check-bist-netlist-faults
+	check-ring-pins-faults check-bist-netlist-faults check-test-tables-faults
 
 # The top's drop check would run the partitions' own again
 OWN_SKIP = -o check-session-ir-llc_bank -o check-session-ir-llc_ctrl
