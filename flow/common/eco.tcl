@@ -54,6 +54,7 @@ if {[llength $held]} {
 }
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+source [file join [file dirname [info script]] merge_repeaters.tcl]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
