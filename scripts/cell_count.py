@@ -440,10 +440,18 @@ def findings(stage, netlist, cells):
     sinks = {inst: netlist.sinks(inst) for inst in buffers}
     found = {}
 
+    # A tie cell may tie several cells once the layout shares it, so the
+    # extra ones are counted by the cell that they tie.
     ties = [inst for inst, kind in names.items() if kind == "tie cells"]
-    tied = {(cells[layout.components[inst][0]]["subclass"], load)
-            for inst in ties for net in netlist.outputs.get(inst, []) for load, _ in netlist.loads[net]}
-    found["tie cells beyond one of each kind for each cell they tie"] = len(ties) - len(tied)
+    tied = defaultdict(set)
+    idle = 0
+    for inst in ties:
+        loads = [load for net in netlist.outputs.get(inst, []) for load, _ in netlist.loads[net]]
+        idle += not loads
+        for load in loads:
+            tied[(cells[layout.components[inst][0]]["subclass"], load)].add(inst)
+    found["tie cells beyond one of each kind for each cell they tie"] = idle + sum(len(drivers) - 1
+                                                                               for drivers in tied.values())
     found["registers with a tied data input and no asynchronous set or reset"] = len({
         load for inst in ties for net in netlist.outputs.get(inst, []) for load, pin in netlist.loads[net]
         if pin == "D" and netlist.inner(load) and "CLK" in cells[layout.components[load][0]]["pins"]
