@@ -189,9 +189,14 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 
-  # Merge every pair
-  set made {}
+  # Slack of every pair, then every merge
+  set befores {}
   foreach pair $pairs {
+    lassign $pair first second driver
+    lappend befores [slacks [list $driver [signal_pin $second 1]]]
+  }
+  set made {}
+  foreach pair $pairs before $befores {
     lassign $pair first second driver
     lassign [repeater_parts [$first getMaster]] first_kind first_drive
     lassign [repeater_parts [$second getMaster]] second_kind second_drive flavor
@@ -200,7 +205,6 @@ for {set round 0} {$round < 3} {incr round} {
     if {$master eq ""} {
       continue
     }
-    set before [slacks [list $driver [signal_pin $second 1]]]
     set input [signal_pin $first 0]
     set output [signal_pin $first 1]
     set source [$input getNet]
