@@ -178,7 +178,7 @@ if {![get_property [lindex [all_clocks] 0] is_propagated]} {
 }
 
 estimate_parasitics -placement
-puts "Repeater pairs, before: [stage_slack]"
+puts "Repeater pairs, before, on placement estimates: [stage_slack]"
 
 set merged 0
 set undone 0
@@ -258,4 +258,4 @@ for {set round 0} {$round < 3} {incr round} {
 }
 global_connect
 puts "Repeater pairs: $merged merged, $undone undone, [llength [find_pairs $block $near [dict create]]] left"
-puts "Repeater pairs, after: [stage_slack]"
+puts "Repeater pairs, after, on placement estimates: [stage_slack]"
