@@ -39,6 +39,7 @@ puts "ECO: hold margin $hold_margin ps, setup margin $setup_margin ps, wire boun
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
+source [file join [file dirname [info script]] share_ties.tcl]
 # Slew and load limits hold in every mode, but the flow's constraints hold
 # scan_en at 0, and the flow's timer gives a constant net no slew: on the
 # top of the run at e808631 a BUFx2 drove 24 scan enable pins at 0.36 ns at
