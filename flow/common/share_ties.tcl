@@ -3,8 +3,8 @@
 # The floorplan's repair of tie fanout gives every tied pin a tie cell of
 # its own, 46 of them on the write mask of each 32x46 regfile in control.
 # Here the tie cells that tie one instance with one value are joined onto
-# one of them, which is moved to the middle of its pins. The placement that
-# follows legalizes it.
+# one of them, which is moved to the middle of its pins. The caller
+# legalizes it.
 set block [ord::get_db_block]
 
 proc tie_output {inst} {

@@ -33,12 +33,3 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Placement
 export SCAN_TCL = $(LEVEL_DIR)/scan.tcl
 export PLACE_DENSITY = 0.50
-# Each repair is followed by the sharing of tie cells and the merging of
-# repeater pairs.
-export POST_RESIZE_TCL = $(COMMON_DIR)/place_repaired.tcl
-
-# Clock tree
-export POST_CTS_TCL = $(COMMON_DIR)/clock_tree_repaired.tcl
-
-# Routing
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_repaired.tcl
