@@ -32,3 +32,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Placement
 export SCAN_TCL = $(LEVEL_DIR)/scan.tcl
 export PLACE_DENSITY = 0.60
+
+# Timing ECO
+# Control's ECO is there to share the regfiles' tie cells and merge
+# repeater pairs, so its hold repair mends real misses alone. At the flow's
+# 10 ps margin it padded 216 paths that release 1.3 handed off at +8.9 ps.
+export ECO_HOLD_MARGIN = 0
