@@ -39,6 +39,7 @@ puts "ECO: hold margin $hold_margin ps, setup margin $setup_margin ps, wire boun
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental
+source [file join [file dirname [info script]] share_ties.tcl]
 # Slew and load limits hold in every mode, but the flow's constraints hold
 # scan_en at 0, and the flow's timer gives a constant net no slew: on the
 # top of the run at e808631 a BUFx2 drove 24 scan enable pins at 0.36 ns at
@@ -54,6 +55,7 @@ if {[llength $held]} {
 }
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+source [file join [file dirname [info script]] merge_repeaters.tcl]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
