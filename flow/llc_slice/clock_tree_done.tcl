@@ -1,35 +1,50 @@
-# Clock branches of the partitions, on the built register tree
+# Clock trunk and timed branches, on the region trees
+source [file join [file dirname [info script]] clock_branches.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set ::branch_tolerance 8.0
-set ::repeater_distance [ord::microns_to_dbu 80.0]
+set ::branch_master BUFx12f_ASAP7_75t_SL
+set ::branch_tolerance 2.0
 
-proc late_arrival {iterm} {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+# Branch ends
+# Every region root, clock gate and partition clock pin takes its own branch
+# from the hub. The top's registers are traced up their tree to the branch
+# that clocks them.
+set ::branch_pins {}
+set ::branch_kind {}
+set ends {}
+dict for {region root} $::clock_regions {
+  dict set ::branch_pins clock_$region [$root findITerm A]
+  dict set ::branch_kind clock_$region registers
+  dict set ends [$root getName] clock_$region
 }
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
+set gates 0
+foreach iterm [$::clock_port_net getITerms] {
+  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    continue
   }
-  return ""
+  set name clock_gate$gates
+  dict set ::branch_pins $name $iterm
+  dict set ::branch_kind $name registers
+  dict set ends [[$iterm getInst] getName] $name
+  puts "Clock branch $name: [[$iterm getInst] getName]"
+  incr gates
 }
-
-proc pin_of {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-      return $iterm
-    }
+dict for {name record} $::partition_clock_pins {
+  dict set ::branch_pins partition_clock_$name [lindex $record 0]
+  dict set ::branch_kind partition_clock_$name partition
+}
+foreach pin [dict values $::branch_pins] {
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
   }
-  return ""
 }
 
-# Clock pins of the top's own registers on clk, clock gates left out
-set ::register_pins {}
+set ::branch_registers {}
+foreach name [dict keys $::branch_pins] {
+  dict set ::branch_registers $name {}
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
@@ -39,313 +54,207 @@ foreach inst [$block getInsts] {
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     continue
   }
-  set clocks [get_property [sta::db_to_sta_pin $pin] clocks]
-  if {[llength $clocks] == 1 && [get_name $clocks] eq "clk"} {
-    lappend ::register_pins $pin
+  set driver [driver_of [$pin getNet]]
+  while {$driver ne "" && ![dict exists $ends [$driver getName]]} {
+    set driver [driver_of [[pin_of $driver 0] getNet]]
   }
-}
-
-proc mean_register_arrival {} {
-  set total 0.0
-  foreach pin $::register_pins {
-    set total [expr {$total + [late_arrival $pin]}]
-  }
-  return [expr {$total / [llength $::register_pins]}]
-}
-
-# Clock tree path of a partition's clock pin in its view, {early late} in ps
-# at the given input slew
-proc insertion_delay {master slew} {
-  foreach file $::env(ADDITIONAL_LIBS) {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp [string map [list MASTER $master] {\ycell\s*\(\s*"?MASTER"?\s*\)}] $text]} {
-      continue
-    }
-    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-      error "$file does not count time in ps"
-    }
-    if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)\s*\{} $text found]} {
-      error "$file has no clock pin clk"
-    }
-    set body [string range $text [lindex $found 1] end]
-    if {[regexp -indices {\n\s*(pin|bus)\s*\(} $body next]} {
-      set body [string range $body 0 [lindex $next 0]]
-    }
-    set delays {}
-    foreach kind {min max} {
-      set pattern {timing_type\s*:\s*KIND_clock_tree_path\s*;[^\}]*?cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]*)"}
-      if {![regexp [string map [list KIND $kind] $pattern] $body -> template values]} {
-        error "$file has no ${kind}_clock_tree_path on clk"
-      }
-      set values [split [string map {" " ""} $values] ,]
-      if {[llength $values] == 1} {
-        lappend delays [lindex $values 0]
-        continue
-      }
-      set pattern {lu_table_template\s*\(\s*TEMPLATE\s*\)\s*\{[^\}]*index_1\s*\(\s*"([^"]*)"}
-      regexp [string map [list TEMPLATE $template] $pattern] $text -> index
-      set index [split [string map {" " ""} $index] ,]
-      set i 0
-      while {$i < [llength $index] - 2 && $slew > [lindex $index [expr {$i + 1}]]} {
-        incr i
-      }
-      set x0 [lindex $index $i]
-      set x1 [lindex $index [expr {$i + 1}]]
-      set y0 [lindex $values $i]
-      set y1 [lindex $values [expr {$i + 1}]]
-      lappend delays [expr {$y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0)}]
-    }
-    return $delays
-  }
-  error "no timing view of $master among ADDITIONAL_LIBS"
-}
-
-# Location in dbu moved out of every partition, to 0.5 um past its nearest edge
-proc clear_of_blocks {x y} {
-  set margin [ord::microns_to_dbu 0.5]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
-      continue
-    }
-    set moves [list \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
-      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
-      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] - x y
-  }
-  return [list $x $y]
-}
-
-proc inside_block {x y} {
-  return [expr {[clear_of_blocks $x $y] ne [list $x $y]}]
-}
-
-# count points from one location to another along the L that crosses fewer
-# partitions, the first and last at the ends
-proc branch_points {from to count} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set best ""
-  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
-    lassign $corner xc yc
-    set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
-    set length [expr {$first + abs($x1 - $xc) + abs($y1 - $yc)}]
-    set points {}
-    set crossings 0
-    for {set i 0} {$i < $count} {incr i} {
-      set along [expr {$count == 1 ? 0.0 : $length * double($i) / ($count - 1)}]
-      if {$along <= $first && $first > 0} {
-        set share [expr {$along / $first}]
-        set point [list [expr {round($x0 + $share * ($xc - $x0))}] [expr {round($y0 + $share * ($yc - $y0))}]]
-      } else {
-        set rest [expr {$length - $first}]
-        set share [expr {$rest == 0 ? 1.0 : ($along - $first) / $rest}]
-        set point [list [expr {round($xc + $share * ($x1 - $xc))}] [expr {round($yc + $share * ($y1 - $yc))}]]
-      }
-      incr crossings [inside_block {*}$point]
-      lappend points [clear_of_blocks {*}$point]
-    }
-    if {$best eq "" || $crossings < $best_crossings} {
-      set best $points
-      set best_crossings $crossings
-    }
-  }
-  return $best
-}
-
-proc location_of {net} {
-  set driver [driver_of $net]
   if {$driver ne ""} {
-    return [$driver getLocation]
-  }
-  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-  return [list [$box xCenter] [$box yCenter]]
-}
-
-# Buffers name_0, name_1, ... from the tap net to the pin; returns them.
-proc clock_branch {name master tap pin extra} {
-  set block [ord::get_db_block]
-  set box [$pin getBBox]
-  set from [location_of $tap]
-  set to [list [$box xCenter] [$box yCenter]]
-  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-  set count [expr {1 + max(1, int(ceil(double($length) / $::repeater_distance))) + $extra}]
-
-  set chain {}
-  set input $tap
-  foreach point [branch_points $from $to $count] {
-    set index [llength $chain]
-    set buffer [odb::dbInst_create $block $master ${name}_$index]
-    set net [odb::dbNet_create $block ${name}_net_$index]
-    $net setSigType CLOCK
-    [pin_of $buffer 0] connect $input
-    [pin_of $buffer 1] connect $net
-    $buffer setLocation {*}$point
-    $buffer setPlacementStatus PLACED
-    lappend chain $buffer
-    set input $net
-  }
-  $pin connect $input
-  return $chain
-}
-
-proc remove_branch {chain pin} {
-  $pin disconnect
-  foreach buffer $chain {
-    set net [[pin_of $buffer 1] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    dict lappend ::branch_registers [dict get $ends [$driver getName]] $pin
   }
 }
 
-# Insertion delay of the partition at the slew that its branch gives
-proc partition_insertion {pin} {
-  set slew [get_property [sta::db_to_sta_pin $pin] slew_max_rise]
-  lassign [insertion_delay [[[$pin getInst] getMaster] getName] $slew] early late
-  return [expr {($early + $late) / 2}]
+# Mean late arrival at a branch's registers, or at a partition's registers
+# by its slow view
+proc branch_arrival {name} {
+  set pin [dict get $::branch_pins $name]
+  if {[dict get $::branch_kind $name] eq "partition"} {
+    return [expr {[late_arrival $pin] + [partition_insertion $pin]}]
+  }
+  set total 0.0
+  foreach register [dict get $::branch_registers $name] {
+    set total [expr {$total + [late_arrival $register]}]
+  }
+  return [expr {$total / [llength [dict get $::branch_registers $name]]}]
 }
 
-# How much later the partition's registers see the clock than the top's,
-# the branch built and taken down again
-proc branch_gap {name master tap pin extra registers} {
-  set chain [clock_branch $name $master $tap $pin $extra]
-  estimate_parasitics -placement
-  set gap [expr {[late_arrival $pin] + [partition_insertion $pin] - $registers}]
-  remove_branch $chain $pin
-  return $gap
+# Mean early arrival at a branch's registers, or at a partition's pin
+proc branch_early_arrival {name} {
+  set pins [dict get $::branch_pins $name]
+  if {[dict get $::branch_kind $name] ne "partition"} {
+    set pins [dict get $::branch_registers $name]
+  }
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [sta::db_to_sta_pin $pin] arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
 }
 
-# Tree
-set port_net [[$block findBTerm clk] getNet]
-set root ""
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set root [$iterm getInst]
+# Hub
+# The trunk runs from the port to a hub in the south band, between control
+# and the bank row, halfway between the outermost partition clock pins. The
+# outer banks are the latest branches, so the hub sits where the farther of
+# them is nearest.
+set row_bottom [[$block getDieArea] yMax]
+set below 0
+set pins_x [lmap record [dict values $::partition_clock_pins] {[[lindex $record 0] getBBox] xCenter}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "llc_bank"} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
   }
 }
-if {$root eq ""} {
-  error "the clock port drives no tree"
-}
-set master [$root getMaster]
-
-set leaves {}
-foreach pin $::register_pins {
-  set leaf [driver_of [$pin getNet]]
-  if {$leaf ne "" && $leaf ni $leaves} {
-    lappend leaves $leaf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $row_bottom} {
+    set below [expr {max($below, [[$inst getBBox] yMax])}]
   }
 }
+set hub_location [clear_of_blocks [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}] \
+  [expr {($row_bottom + $below) / 2}]]
+set hub [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clock_hub]
+set ::trunk_net [odb::dbNet_create $block clock_trunk]
+$::trunk_net setSigType CLOCK
+[$hub findITerm A] connect $::clock_port_net
+[$hub findITerm Y] connect $::trunk_net
+$hub setLocation {*}$hub_location
+$hub setPlacementStatus PLACED
+puts [format "Clock hub at (%.1f %.1f) um" {*}[lmap dbu $hub_location {ord::dbu_to_microns $dbu}]]
 
-# Root delay
-# A partition's registers should see the clock with the top's, so its pin
-# must see it earlier by the partition's insertion delay, taken as the mean
-# of the shortest and longest clock tree paths of its slow view. The
-# earliest a pin can see the clock is over a chain from the port, and the
-# top's registers wait at the root of their tree for the latest partition.
-set lateness 0.0
-set registers [mean_register_arrival]
-dict for {name record} $::partition_clock_pins {
-  lassign $record pin
-  set lateness [expr {max($lateness, [branch_gap partition_clock_$name $master $port_net $pin 0 $registers])}]
-}
-set delay_stages 0
-set start [mean_register_arrival]
-while {$lateness > $::branch_tolerance} {
-  set stage [insert_buffer -buffer_cell [$master getName] -load_pins [list [sta::db_to_sta_pin [pin_of $root 0]]] \
-    -location [lmap dbu [$root getLocation] {ord::dbu_to_microns $dbu}] \
-    -buffer_name clock_root_delay -net_name clock_root_delay_net]
-  [sta::sta_to_db_inst $stage] setPlacementStatus PLACED
-  set root [sta::sta_to_db_inst $stage]
-  [[pin_of $root 1] getNet] setSigType CLOCK
-  incr delay_stages
-  estimate_parasitics -placement
-  set now [mean_register_arrival]
-  set lateness [expr {$lateness - ($now - $start)}]
-  set start $now
-}
-set registers [mean_register_arrival]
-puts [format "Root delay: %d stages, registers' mean arrival %.1f ps" $delay_stages $registers]
+# Trunk and branches go on the upper layers, and are priced there from here.
+set_routing_layers -clock M6-M7
 
 # Branches
-# Each partition gets a chain of the tree's root buffer with a repeater
-# every 80 um, from the port or a net on the way down to the leaf nearest
-# its pin, whichever comes closest, and extra stages take up the rest.
-set buffers 0
-dict for {name record} $::partition_clock_pins {
-  lassign $record pin
-  set box [$pin getBBox]
+# Each branch starts as a chain of repeaters every 160 um on the upper
+# layers, the first beside the hub, in SLVT cells to reach the far ends
+# soon. The latest branch sets the target, and the others take extra stages
+# and other buffers until they meet it. The gated branches come out early
+# at FF when they meet the target at SS, since the clock gates gain more
+# from the fast corner than buffers and wire do. The top's branches are
+# therefore matched again at SS and FF together, to the registers' mean
+# arrival at each corner, twice so that the means settle. The choice of
+# threshold voltage moves the fast corner against the slow one.
+set ::branch_chains {}
+set ::branch_settings {}
+set ::repeater_distance [ord::microns_to_dbu 160.0]
+set ::branch_masters {
+  BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+}
 
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
+proc build_branch {name master extra} {
+  set pin [dict get $::branch_pins $name]
+  if {[dict exists $::branch_chains $name]} {
+    remove_branch [dict get $::branch_chains $name] $pin
   }
-  # A clock gate's output is gated, so no net at or below a gate serves.
-  set taps {}
-  set driver $nearest
-  while {$driver ne ""} {
-    if {[string match BUF* [[$driver getMaster] getName]]} {
-      set taps [linsert $taps 0 [[pin_of $driver 1] getNet]]
-      set input [$driver findITerm A]
-    } else {
-      set taps {}
-      set input [$driver findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set driver [driver_of [$input getNet]]
-  }
-  set taps [linsert $taps 0 $port_net]
+  dict set ::branch_chains $name [clock_branch $name [[ord::get_db] findMaster $master] $::trunk_net $pin $extra]
+  dict set ::branch_settings $name [list $master $extra]
+  estimate_parasitics -placement
+  return [branch_arrival $name]
+}
 
-  # Down the tree the arrival only grows, so the search ends at the first
-  # tap past the target.
-  set best ""
-  set early_tap ""
-  foreach tap $taps {
-    set gap [branch_gap partition_clock_$name $master $tap $pin 0 $registers]
-    if {$best eq "" || abs($gap) < abs($best_gap)} {
-      set best [list $tap 0]
-      set best_gap $gap
-    }
-    if {$gap > 0} {
-      break
-    }
-    set early_tap $tap
+# Distance of the built branch from the targets, at SS alone or at the
+# worse of SS and FF
+proc branch_miss {name target early_target} {
+  set miss [expr {abs([branch_arrival $name] - $target)}]
+  if {$early_target ne ""} {
+    set miss [expr {max($miss, abs([branch_early_arrival $name] - $early_target))}]
   }
-  if {$early_tap ne ""} {
-    for {set extra 1} {$extra <= 8} {incr extra} {
-      set gap [branch_gap partition_clock_$name $master $early_tap $pin $extra $registers]
-      if {abs($gap) < abs($best_gap)} {
-        set best [list $early_tap $extra]
-        set best_gap $gap
+  return $miss
+}
+
+# Each buffer from the current number of extra stages, one stage at a time
+# towards the target until it is passed
+proc match_branch {name target early_target} {
+  lassign [dict get $::branch_settings $name] master extra
+  set start $extra
+  set best [list $master $extra]
+  set best_miss [branch_miss $name $target $early_target]
+  foreach master $::branch_masters {
+    set extra $start
+    set arrival [build_branch $name $master $extra]
+    set direction [expr {$arrival < $target ? 1 : -1}]
+    for {set tries 0} {$tries < 8} {incr tries} {
+      set miss [branch_miss $name $target $early_target]
+      if {$miss < $best_miss} {
+        set best [list $master $extra]
+        set best_miss $miss
       }
-      if {$gap > 0} {
+      if {($direction > 0) != ($arrival < $target) || $extra + $direction < 0} {
         break
       }
+      incr extra $direction
+      set arrival [build_branch $name $master $extra]
     }
   }
-  lassign $best tap extra
-  set chain [clock_branch partition_clock_$name $master $tap $pin $extra]
+  build_branch $name {*}$best
+  return $best_miss
+}
+
+# Mean late and early arrival over the top's registers
+proc register_means {} {
+  set late 0.0
+  set early 0.0
+  set count 0
+  dict for {name registers} $::branch_registers {
+    foreach register $registers {
+      set late [expr {$late + [late_arrival $register]}]
+      set early [expr {$early + [get_property [sta::db_to_sta_pin $register] arrival_min_rise]}]
+      incr count
+    }
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# Every branch is built before any is timed, since each loads the hub.
+dict for {name pin} $::branch_pins {
+  build_branch $name $::branch_master 0
+}
+set target 0.0
+dict for {name pin} $::branch_pins {
+  set arrival [branch_arrival $name]
+  puts [format "Clock branch %s: %.1f ps on the shortest chain" $name $arrival]
+  set target [expr {max($target, $arrival)}]
+}
+puts [format "Clock target: %.1f ps" $target]
+
+set registers [dict filter $::branch_kind value registers]
+dict for {name kind} $registers {
+  set shortest [branch_arrival $name]
+  if {$target - $shortest > $::branch_tolerance} {
+    set step [expr {max(3.0, [build_branch $name $::branch_master 1] - $shortest)}]
+    build_branch $name $::branch_master [expr {int(round(($target - $shortest) / $step))}]
+    match_branch $name $target ""
+  }
+}
+foreach pass {1 2} {
+  lassign [register_means] late early
+  puts [format "Clock registers: mean %.1f ps late, %.1f ps early" $late $early]
+  dict for {name kind} $registers {
+    match_branch $name $late $early
+  }
+}
+lassign [register_means] late early
+dict for {name kind} [dict filter $::branch_kind value partition] {
+  set shortest [branch_arrival $name]
+  if {$late - $shortest > $::branch_tolerance} {
+    set step [expr {max(3.0, [build_branch $name $::branch_master 1] - $shortest)}]
+    build_branch $name $::branch_master [expr {int(round(($late - $shortest) / $step))}]
+    match_branch $name $late ""
+  }
+}
+lassign [register_means] target early_target
+puts [format "Clock registers: mean %.1f ps late, %.1f ps early" $target $early_target]
+
+set buffers 1
+dict for {name pin} $::branch_pins {
+  set chain [dict get $::branch_chains $name]
   incr buffers [llength $chain]
-  estimate_parasitics -placement
-  set insertion [partition_insertion $pin]
-  puts [format "Partition clock %s: tap %s, %d buffers, pin at %.1f ps, insertion %.1f ps, registers at %+.1f ps from the top's" \
-    $name [$tap getName] [llength $chain] [late_arrival $pin] $insertion [expr {[late_arrival $pin] + $insertion - $registers}]]
+  lassign [dict get $::branch_settings $name] master extra
+  puts [format "Clock branch %s: %d x %s, %d registers, %.1f ps late (%+.1f), %.1f ps early (%+.1f)" \
+    $name [llength $chain] $master [llength [dict get $::branch_registers $name]] [branch_arrival $name] \
+    [expr {[branch_arrival $name] - $target}] [branch_early_arrival $name] [expr {[branch_early_arrival $name] - $early_target}]]
 }
 global_connect
-puts "Partition clock branches: [dict size $::partition_clock_pins] partitions on $buffers buffers"
+puts "Clock trunk and branches: [dict size $::branch_pins] branches on $buffers buffers"
+
 
 # Constraints on the built tree
 # Read again now, the port delays count from the registers' mean clock
@@ -355,6 +264,10 @@ read_sdc $::env(LEVEL_SDC_FILE)
 source [file join [file dirname [info script]] .. common flow_modes.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Scan restitch
+# The scan chains are restitched on the built tree here, ahead of the
+# repair, once that step is in the flow.
 
 # Timing repair
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose

@@ -68,16 +68,18 @@ export PLACE_DENSITY = 0.45
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/power_grid.tcl
 
 # Clock tree
-# The tree is built on the top's registers alone. Each partition then gets
-# a branch of its own, timed so that its registers and the top's see the
-# clock together, and the constraints are read again on the built tree so
-# that port delays count from its mean arrival.
+# The top's registers get a tree for each region (north band, channel,
+# south band) before the flow's tree step, which then keeps them. A trunk
+# from the port to a hub in the south band then feeds a timed branch to
+# each region root, clock gate and partition clock pin, so that every
+# register sees the clock together. The constraints are read again on the
+# built tree so that port delays count from its mean arrival.
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/wire_rc.tcl
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree_start.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree_done.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export CTS_ARGS = -keep_tree
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
