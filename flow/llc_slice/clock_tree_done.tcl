@@ -207,10 +207,20 @@ proc register_means {} {
 dict for {name pin} $::branch_pins {
   build_branch $name $::branch_master 0
 }
+# The partitions aim 12 ps ahead of the top's registers. On the first routed
+# layout their pins saw the clock 2 to 17 ps later against the top's
+# registers than this estimate, and the paths from the banks' scan outputs
+# to the top's ports missed setup by 4.4 ps, and by 0.2 ps with 8 ps here.
+# Those paths share only the trunk with the top's registers, so they get
+# less reconvergence credit than the old tree's common root stages gave.
+set ::partition_lead 12.0
 set target 0.0
 dict for {name pin} $::branch_pins {
   set arrival [branch_arrival $name]
   puts [format "Clock branch %s: %.1f ps on the shortest chain" $name $arrival]
+  if {[dict get $::branch_kind $name] eq "partition"} {
+    set arrival [expr {$arrival + $::partition_lead}]
+  }
   set target [expr {max($target, $arrival)}]
 }
 puts [format "Clock target: %.1f ps" $target]
@@ -232,6 +242,7 @@ foreach pass {1 2} {
   }
 }
 lassign [register_means] late early
+set late [expr {$late - $::partition_lead}]
 dict for {name kind} [dict filter $::branch_kind value partition] {
   set shortest [branch_arrival $name]
   if {$late - $shortest > $::branch_tolerance} {

@@ -45,6 +45,8 @@ foreach port [$block getBTerms] {
 }
 puts "Port buffers: $kept kept, [llength $bare] ports without one: [lrange $bare 0 9]"
 
+source [file join [file dirname [info script]] clock_branches.tcl]
+
 # Regions
 # The top's clock sinks fall into three regions around the bank row: the
 # north band above it, the channel inside it and the south band below it.
@@ -109,11 +111,13 @@ foreach region {north channel south} {
   }
   [$root findITerm A] connect $::clock_port_net
   [$root findITerm Y] connect $net
-  $root setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+  # The middle of the south band's sinks falls inside control.
+  set location [clear_of_blocks [expr {round($x / $count)}] [expr {round($y / $count)}]]
+  $root setLocation {*}$location
   $root setPlacementStatus PLACED
   dict set ::clock_regions $region $root
   puts [format "Clock region %s: %d sinks, root at (%.1f %.1f) um" $region $count \
-    [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+    {*}[lmap dbu $location {ord::dbu_to_microns $dbu}]]
 }
 
 # Region trees
