@@ -8,25 +8,54 @@ set ::branch_master BUFx12f_ASAP7_75t_SL
 set ::branch_tolerance 2.0
 
 # Branch ends
-# Every region root, clock gate and partition clock pin takes its own branch
-# from the hub. The top's registers are traced up their tree to the branch
-# that clocks them.
+# Every region root, the clock gates and every partition clock pin take a
+# branch of their own from the hub. The gates share theirs as far as a gate
+# hub beside them, and each gate then gets a short branch from there: the
+# write buffer's paths run from one entry to the next, and the shared part
+# of their clocks earns reconvergence credit. The top's registers are
+# traced up their tree to the branch that clocks them.
 set ::branch_pins {}
 set ::branch_kind {}
+set ::branch_level {}
+set ::branch_taps {}
 set ends {}
 dict for {region root} $::clock_regions {
   dict set ::branch_pins clock_$region [$root findITerm A]
   dict set ::branch_kind clock_$region registers
+  dict set ::branch_level clock_$region top
   dict set ends [$root getName] clock_$region
 }
-set gates 0
+set gate_pins {}
 foreach iterm [$::clock_port_net getITerms] {
-  if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
   }
+}
+if {[llength $gate_pins] > 0} {
+  set x 0
+  set y 0
+  foreach iterm $gate_pins {
+    lassign [[$iterm getInst] getLocation] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set gate_hub [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clock_gate_hub]
+  set gate_net [odb::dbNet_create $block clock_gate_hub_net]
+  $gate_net setSigType CLOCK
+  [$gate_hub findITerm Y] connect $gate_net
+  $gate_hub setLocation {*}[clear_of_blocks [expr {$x / [llength $gate_pins]}] [expr {$y / [llength $gate_pins]}]]
+  $gate_hub setPlacementStatus PLACED
+  dict set ::branch_pins clock_gates [$gate_hub findITerm A]
+  dict set ::branch_kind clock_gates registers
+  dict set ::branch_level clock_gates top
+}
+set gates 0
+foreach iterm $gate_pins {
   set name clock_gate$gates
   dict set ::branch_pins $name $iterm
   dict set ::branch_kind $name registers
+  dict set ::branch_level $name gate
+  dict set ::branch_taps $name $gate_net
   dict set ends [[$iterm getInst] getName] $name
   puts "Clock branch $name: [[$iterm getInst] getName]"
   incr gates
@@ -34,6 +63,7 @@ foreach iterm [$::clock_port_net getITerms] {
 dict for {name record} $::partition_clock_pins {
   dict set ::branch_pins partition_clock_$name [lindex $record 0]
   dict set ::branch_kind partition_clock_$name partition
+  dict set ::branch_level partition_clock_$name top
 }
 foreach pin [dict values $::branch_pins] {
   if {[$pin getNet] ne "NULL"} {
@@ -59,27 +89,35 @@ foreach inst [$block getInsts] {
     set driver [driver_of [[pin_of $driver 0] getNet]]
   }
   if {$driver ne ""} {
-    dict lappend ::branch_registers [dict get $ends [$driver getName]] $pin
+    set name [dict get $ends [$driver getName]]
+    dict lappend ::branch_registers $name $pin
+    if {[dict get $::branch_level $name] eq "gate"} {
+      dict lappend ::branch_registers clock_gates $pin
+    }
   }
 }
 
 # Mean late arrival at a branch's registers, or at a partition's registers
-# by its slow view
+# by its slow view, with the branch's offset from the global route
+set ::branch_offsets {}
+
 proc branch_arrival {name} {
   set pin [dict get $::branch_pins $name]
+  set offset [expr {[dict exists $::branch_offsets $name] ? [lindex [dict get $::branch_offsets $name] 0] : 0.0}]
   if {[dict get $::branch_kind $name] eq "partition"} {
-    return [expr {[late_arrival $pin] + [partition_insertion $pin]}]
+    return [expr {[late_arrival $pin] + [partition_insertion $pin] + $offset}]
   }
   set total 0.0
   foreach register [dict get $::branch_registers $name] {
     set total [expr {$total + [late_arrival $register]}]
   }
-  return [expr {$total / [llength [dict get $::branch_registers $name]]}]
+  return [expr {$total / [llength [dict get $::branch_registers $name]] + $offset}]
 }
 
 # Mean early arrival at a branch's registers, or at a partition's pin
 proc branch_early_arrival {name} {
   set pins [dict get $::branch_pins $name]
+  set offset [expr {[dict exists $::branch_offsets $name] ? [lindex [dict get $::branch_offsets $name] 1] : 0.0}]
   if {[dict get $::branch_kind $name] ne "partition"} {
     set pins [dict get $::branch_registers $name]
   }
@@ -87,7 +125,7 @@ proc branch_early_arrival {name} {
   foreach pin $pins {
     set total [expr {$total + [get_property [sta::db_to_sta_pin $pin] arrival_min_rise]}]
   }
-  return [expr {$total / [llength $pins]}]
+  return [expr {$total / [llength $pins] + $offset}]
 }
 
 # Hub
@@ -144,7 +182,8 @@ proc build_branch {name master extra} {
   if {[dict exists $::branch_chains $name]} {
     remove_branch [dict get $::branch_chains $name] $pin
   }
-  dict set ::branch_chains $name [clock_branch $name [[ord::get_db] findMaster $master] $::trunk_net $pin $extra]
+  set tap [expr {[dict exists $::branch_taps $name] ? [dict get $::branch_taps $name] : $::trunk_net}]
+  dict set ::branch_chains $name [clock_branch $name [[ord::get_db] findMaster $master] $tap $pin $extra]
   dict set ::branch_settings $name [list $master $extra]
   estimate_parasitics -placement
   return [branch_arrival $name]
@@ -188,16 +227,20 @@ proc match_branch {name target early_target} {
   return $best_miss
 }
 
-# Mean late and early arrival over the top's registers
-proc register_means {} {
+# Mean late and early arrival over the registers of branches at one level
+proc register_means {{level top}} {
   set late 0.0
   set early 0.0
   set count 0
   dict for {name registers} $::branch_registers {
-    foreach register $registers {
-      set late [expr {$late + [late_arrival $register]}]
-      set early [expr {$early + [get_property [sta::db_to_sta_pin $register] arrival_min_rise]}]
-      incr count
+    if {[dict get $::branch_level $name] ne $level} {
+      continue
+    }
+    set size [llength $registers]
+    if {$size > 0} {
+      set late [expr {$late + $size * [branch_arrival $name]}]
+      set early [expr {$early + $size * [branch_early_arrival $name]}]
+      incr count $size
     }
   }
   return [list [expr {$late / $count}] [expr {$early / $count}]]
@@ -207,25 +250,55 @@ proc register_means {} {
 dict for {name pin} $::branch_pins {
   build_branch $name $::branch_master 0
 }
-# The partitions aim 12 ps ahead of the top's registers. On the first routed
-# layout their pins saw the clock 2 to 17 ps later against the top's
-# registers than this estimate, and the paths from the banks' scan outputs
-# to the top's ports missed setup by 4.4 ps, and by 0.2 ps with 8 ps here.
-# Those paths share only the trunk with the top's registers, so they get
-# less reconvergence credit than the old tree's common root stages gave.
-set ::partition_lead 12.0
-set target 0.0
+
+# Offsets from a global route
+# Against the placement estimate, the routed north band came out up to
+# 35 ps late at FF and the south band up to 24 ps early. Each branch is
+# therefore timed once more on a global route of the built tree, and its
+# difference from the estimate is added to every later estimate of it.
+set placed {}
 dict for {name pin} $::branch_pins {
+  dict set placed $name [list [branch_arrival $name] [branch_early_arrival $name]]
+}
+source [file join [file dirname [info script]] route_layers.tcl]
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+dict for {name pin} $::branch_pins {
+  lassign [dict get $placed $name] late early
+  dict set ::branch_offsets $name [list [expr {[branch_arrival $name] - $late}] [expr {[branch_early_arrival $name] - $early}]]
+  puts [format "Clock branch %s: %+.1f ps late, %+.1f ps early on the global route" $name {*}[dict get $::branch_offsets $name]]
+}
+estimate_parasitics -placement
+
+# Gates among themselves, behind the gate hub
+set gate_target 0.0
+dict for {name level} [dict filter $::branch_level value gate] {
+  set gate_target [expr {max($gate_target, [branch_arrival $name])}]
+}
+dict for {name level} [dict filter $::branch_level value gate] {
+  match_branch $name $gate_target ""
+}
+foreach pass {1 2} {
+  lassign [register_means gate] late early
+  dict for {name level} [dict filter $::branch_level value gate] {
+    match_branch $name $late $early
+  }
+}
+
+set target 0.0
+dict for {name level} [dict filter $::branch_level value top] {
   set arrival [branch_arrival $name]
   puts [format "Clock branch %s: %.1f ps on the shortest chain" $name $arrival]
-  if {[dict get $::branch_kind $name] eq "partition"} {
-    set arrival [expr {$arrival + $::partition_lead}]
-  }
   set target [expr {max($target, $arrival)}]
 }
 puts [format "Clock target: %.1f ps" $target]
 
-set registers [dict filter $::branch_kind value registers]
+set registers {}
+dict for {name kind} [dict filter $::branch_kind value registers] {
+  if {[dict get $::branch_level $name] eq "top"} {
+    dict set registers $name $kind
+  }
+}
 dict for {name kind} $registers {
   set shortest [branch_arrival $name]
   if {$target - $shortest > $::branch_tolerance} {
@@ -242,7 +315,6 @@ foreach pass {1 2} {
   }
 }
 lassign [register_means] late early
-set late [expr {$late - $::partition_lead}]
 dict for {name kind} [dict filter $::branch_kind value partition] {
   set shortest [branch_arrival $name]
   if {$late - $shortest > $::branch_tolerance} {
