@@ -31,7 +31,7 @@ STYLE = {
     "label boxes": {"fill": 0xffffff, "frame": 0x000000, "width": 1},
     "labels": {"fill": 0x000000, "frame": 0x000000, "width": 0},
 }
-CHAIN = re.compile(r"^(clock_(north|channel|south|gate\d+)|partition_clock_(\S+))_(\d+)$")
+CHAIN = re.compile(r"^(clock_(north|channel|south|gates|gate\d+)|partition_clock_(\S+))_(\d+)$")
 
 
 def lefs():
@@ -51,7 +51,7 @@ def read_def(path):
     die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     components = {}
     section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
-    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+)(?: \+ \w+)*? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
                                          section, re.M):
         components[name.replace("\\", "")] = (master, int(x), int(y))
     port = re.search(r"^\s*- clk \+ NET clk .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M | re.S)
@@ -150,7 +150,9 @@ def draw(path, cells):
 
     # Registers by region
     dot = round(0.6 * units)
-    for inst, group in groups(components, nets).items():
+    registers = groups(components, nets)
+    print(f"{path}: {len(registers)} registers below the branches")
+    for inst, group in registers.items():
         point = centre(inst)
         cell.shapes(layers[f"{group} registers"]).insert(pya.Box(point.x - dot, point.y - dot, point.x + dot, point.y + dot))
 
@@ -159,7 +161,8 @@ def draw(path, cells):
     width = round(1.6 * units)
     cell.shapes(layers["trunk"]).insert(pya.Path([pya.Point(*port), pya.Point(port[0], hub.y), hub], 2 * width))
     for name, buffers in chains(components).items():
-        points = [hub] + [centre(inst) for inst in buffers]
+        start = centre("clock_gate_hub") if re.match(r"clock_gate\d", name) else hub
+        points = [start] + [centre(inst) for inst in buffers]
         manhattan = [points[0]]
         for point in points[1:]:
             manhattan += [pya.Point(point.x, manhattan[-1].y), point]
