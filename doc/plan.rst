@@ -525,6 +525,52 @@ balances the partitions' insertion delays, so that paths between control and the
 flat timing. ``cfg_clk`` enters on the north edge and clocks only the register side of
 ``llc_cfg`` in the north band.
 
+The top's clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+The top's registers sit in three places around the bank row, and each gets a tree of its own
+from the tree builder (10 ps skew limit): the north band (830 registers), the channel between
+``u_bank1`` and ``u_bank2`` (19) and the south band (677). The regions are found by where the
+registers stand against the banks, and each region's root buffer sits at the middle of its
+registers, moved clear of control. The nine clock gates of the write buffer stay out of the
+regions, and the tree builder builds the tree behind each gate (2,888 registers in all).
+
+A short trunk runs from ``clk`` over control on M7 to a hub between control and the bank row,
+halfway between the outermost partition clock pins. From the hub each region root, each partition
+clock pin and the clock gates get a branch, a chain of buffers every 160 um on M6 and M7
+(``set_routing_layers -clock``). The clock gates share one branch as far as a gate hub beside
+them, and a short pad of one to four buffers behind it matches each gate's registers to the
+others. The write buffer's paths run from one entry to the next, and the shared branch keeps
+their clocks common for most of the way, which the timer credits.
+
+The outer banks' branches are the critical ones. A bank's registers see the clock about 230 ps
+(SS) after its pin, so the top's registers can see it no earlier than the outer bank pins plus
+that. Every other branch is padded with extra stages and a choice of buffer size and threshold
+voltage until it meets that target, first at SS and then at SS and FF together, because a clock
+gate gains more from the fast corner than the north band's long wire does. The placement
+estimate misjudges long branches on M6 and M7, so each branch is also timed once on a global
+route of the built tree, and the difference (23 ps for the north band, 12 and 16 ps for the
+outer banks) is added to every later estimate of it.
+
+.. figure:: figures/clock_tree.png
+   :width: 80%
+
+   The top's clock on the routed top of the run at 1f01741, on the released partitions' views:
+   the trunk (red) from ``clk`` to the hub, the branches to the partitions (black), and the
+   registers with their branches by region, north band blue, channel green, south band orange
+   and behind the clock gates violet. ``scripts/clock_picture.py`` draws it from the top's DEF
+   (``klayout -zz -r scripts/clock_picture.py -rd def=build/llc_slice/final/final.def -rd
+   png=doc/figures/clock_tree.png -rd width=900``).
+
+We built it this way to take the skew at the port registers, and part of the insertion delay,
+out of the hold repair. Every input's minimum delay counts from the register nearest the mean
+arrival, and the timer takes that clock early and the capturing register's late. With the single
+stock tree the south band's inputs met their capture clock 36 to 39 ps after the reference clock
+at FF. With the designed tree the mean arrival at FF falls from 280.6 to 256.9 ps and the
+south band's port registers stand within 10 ps of it (16 ps at SS). The north band's registers still come out
+20 to 33 ps late at FF, because their branch is mostly wire, which the fast corner does not
+speed up. The run record Top clock tree gives the figures.
+
 ``rst_n`` and ``cfg_rst_n`` are synchronized in the top by two flops each, asserted asynchronously
 and released synchronously. These are the only flops with an asynchronous reset, because no
 ASAP7 scan flop has one. The ``rst_n`` synchronizer sits at the south centre and feeds control,
