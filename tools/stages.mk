@@ -30,7 +30,8 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL) $(COMMON_DIR)/fl
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(PRE_TAPCELL_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(SCAN_TCL) $(COMMON_DIR)/scan_chains.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE) $(PROJECT_DIR)/flow/common/scan_restitch.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE) $(PROJECT_DIR)/flow/common/scan_restitch.tcl \
+  $(wildcard $(dir $(PRE_CTS_TCL))clock_branches.tcl)
 ifneq ($(PRE_FLOORPLAN_TCL),)
 $(RESULTS_DIR)/2_1_floorplan.odb $(RESULTS_DIR)/3_3_place_gp.odb: $(COMMON_DIR)/constraints_session.tcl $(COMMON_DIR)/check_power.tcl
 endif
@@ -101,7 +102,7 @@ route-views: $(ROUTE_DEFS) $(REPORTS_DIR)/timing_5_1_grt.rpt $(REPORTS_DIR)/timi
 finish-views: $(REPORTS_DIR)/timing_6_final.rpt $(REPORTS_DIR)/6_final.png
 
 # Timing ECO on the finished database
-$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(COMMON_DIR)/eco.tcl
+$(RESULTS_DIR)/7_eco.odb: $(RESULTS_DIR)/6_final.odb $(COMMON_DIR)/eco.tcl $(COMMON_DIR)/share_ties.tcl $(COMMON_DIR)/merge_repeaters.tcl
 	$(OPENROAD_CMD) -no_splash $(COMMON_DIR)/eco.tcl > $(LOG_DIR)/7_eco.log 2>&1 || { tail -20 $(LOG_DIR)/7_eco.log; exit 1; }
 	grep -A3 -E '^(Before|After) the ECO' $(LOG_DIR)/7_eco.log
 
