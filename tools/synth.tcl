@@ -13,8 +13,9 @@ read_lef $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(NUM_CORES)
 
-# Scan flops come in after the floorplan, so none are mapped here.
-set_dont_use [concat $::env(DONT_USE_CELLS) SDF*]
+# Scan flops come in after the floorplan, so none are mapped here, and the
+# delay cells serve the hold repair alone.
+set_dont_use [concat $::env(DONT_USE_CELLS) SDF* HB*]
 set_tie_cells -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL_AND_PORT) -per_port
 set_port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 
