@@ -1,5 +1,9 @@
 export DESIGN_NAME = llc_bank
 include $(dir $(DESIGN_CONFIG))../common/settings.mk
+
+# Hold repair may use the delay cells HB1 to HB4, which the platform bars
+# with every other *xp* cell.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4_*
 LEVEL_DIR = $(PROJECT_DIR)/flow/llc_bank
 
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
