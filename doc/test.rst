@@ -277,7 +277,7 @@ own ports. Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` at the top. The b
 =========  =======  ======  =====  ========  =======  =======
 Level      Clock    Chains  Flops  Shortest  Longest  Lockups
 =========  =======  ======  =====  ========  =======  =======
-llc_bank   clk      16      3731   231       234      0
+llc_bank   clk      16      3731   232       234      0
 llc_ctrl   clk      10      3072   307       308      0
 llc_slice  cfg_clk  2       56     28        28       0
 llc_slice  clk      14      4412   315       316      100
@@ -335,10 +335,9 @@ Chains
 ~~~~~~
 
 The summary above and the table below come from the same script as the result bits. It reads the
-routed netlists and the chain files that the flow writes beside the routed databases: those of
-release 1.3 for the partitions (the make signoff run at 837fa78, in ``build/NAME/final/``), and
-for the top those of its layout on the release's partition views at 74f07fa, from the run
-record "Scan chains on the clock tree" (in the flow's results folder, which holds the order on the clock tree, since the top hands off no
+routed netlists and the chain files that the flow writes beside the routed databases, from the
+integration layout of every level at 95138f4, whose sources are those of the release run (the
+top's chain order on the clock tree is in the flow's results folder, since the top hands off no
 chain file). For every chain the script follows each link from the scan-in port through the flops
 in their shift order to the scan-out port, counts the inverters and lockup latches on the way,
 checks that each latch is clocked from the net of the flop before it, and follows every flop's
@@ -351,68 +350,68 @@ holds it.
 =========================  ========  =========  =========================  =====  =======  =======  =======
 Top ports                  Instance  Level      Level ports                Flops  Lockups  Inverts  Clock
 =========================  ========  =========  =========================  =====  =======  =======  =======
-scan_in[0], scan_out[0]    u_bank0   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[0], scan_out[0]    u_bank0   llc_bank   scan_in[0], scan_out[0]    232    0        no       clk
 scan_in[1], scan_out[1]    u_bank0   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
-scan_in[2], scan_out[2]    u_bank0   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
-scan_in[3], scan_out[3]    u_bank0   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
-scan_in[4], scan_out[4]    u_bank0   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
-scan_in[5], scan_out[5]    u_bank0   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[2], scan_out[2]    u_bank0   llc_bank   scan_in[2], scan_out[2]    233    0        yes      clk
+scan_in[3], scan_out[3]    u_bank0   llc_bank   scan_in[3], scan_out[3]    234    0        no       clk
+scan_in[4], scan_out[4]    u_bank0   llc_bank   scan_in[4], scan_out[4]    233    0        yes      clk
+scan_in[5], scan_out[5]    u_bank0   llc_bank   scan_in[5], scan_out[5]    233    0        yes      clk
 scan_in[6], scan_out[6]    u_bank0   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
 scan_in[7], scan_out[7]    u_bank0   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
-scan_in[8], scan_out[8]    u_bank0   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[8], scan_out[8]    u_bank0   llc_bank   scan_in[8], scan_out[8]    232    0        no       clk
 scan_in[9], scan_out[9]    u_bank0   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
-scan_in[10], scan_out[10]  u_bank0   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
-scan_in[11], scan_out[11]  u_bank0   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
-scan_in[12], scan_out[12]  u_bank0   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
-scan_in[13], scan_out[13]  u_bank0   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[10], scan_out[10]  u_bank0   llc_bank   scan_in[10], scan_out[10]  233    0        yes      clk
+scan_in[11], scan_out[11]  u_bank0   llc_bank   scan_in[11], scan_out[11]  233    0        yes      clk
+scan_in[12], scan_out[12]  u_bank0   llc_bank   scan_in[12], scan_out[12]  234    0        no       clk
+scan_in[13], scan_out[13]  u_bank0   llc_bank   scan_in[13], scan_out[13]  233    0        yes      clk
 scan_in[14], scan_out[14]  u_bank0   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
 scan_in[15], scan_out[15]  u_bank0   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
-scan_in[16], scan_out[16]  u_bank1   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[16], scan_out[16]  u_bank1   llc_bank   scan_in[0], scan_out[0]    232    0        no       clk
 scan_in[17], scan_out[17]  u_bank1   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
-scan_in[18], scan_out[18]  u_bank1   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
-scan_in[19], scan_out[19]  u_bank1   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
-scan_in[20], scan_out[20]  u_bank1   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
-scan_in[21], scan_out[21]  u_bank1   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[18], scan_out[18]  u_bank1   llc_bank   scan_in[2], scan_out[2]    233    0        yes      clk
+scan_in[19], scan_out[19]  u_bank1   llc_bank   scan_in[3], scan_out[3]    234    0        no       clk
+scan_in[20], scan_out[20]  u_bank1   llc_bank   scan_in[4], scan_out[4]    233    0        yes      clk
+scan_in[21], scan_out[21]  u_bank1   llc_bank   scan_in[5], scan_out[5]    233    0        yes      clk
 scan_in[22], scan_out[22]  u_bank1   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
 scan_in[23], scan_out[23]  u_bank1   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
-scan_in[24], scan_out[24]  u_bank1   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[24], scan_out[24]  u_bank1   llc_bank   scan_in[8], scan_out[8]    232    0        no       clk
 scan_in[25], scan_out[25]  u_bank1   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
-scan_in[26], scan_out[26]  u_bank1   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
-scan_in[27], scan_out[27]  u_bank1   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
-scan_in[28], scan_out[28]  u_bank1   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
-scan_in[29], scan_out[29]  u_bank1   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[26], scan_out[26]  u_bank1   llc_bank   scan_in[10], scan_out[10]  233    0        yes      clk
+scan_in[27], scan_out[27]  u_bank1   llc_bank   scan_in[11], scan_out[11]  233    0        yes      clk
+scan_in[28], scan_out[28]  u_bank1   llc_bank   scan_in[12], scan_out[12]  234    0        no       clk
+scan_in[29], scan_out[29]  u_bank1   llc_bank   scan_in[13], scan_out[13]  233    0        yes      clk
 scan_in[30], scan_out[30]  u_bank1   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
 scan_in[31], scan_out[31]  u_bank1   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
-scan_in[32], scan_out[32]  u_bank2   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[32], scan_out[32]  u_bank2   llc_bank   scan_in[0], scan_out[0]    232    0        no       clk
 scan_in[33], scan_out[33]  u_bank2   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
-scan_in[34], scan_out[34]  u_bank2   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
-scan_in[35], scan_out[35]  u_bank2   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
-scan_in[36], scan_out[36]  u_bank2   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
-scan_in[37], scan_out[37]  u_bank2   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[34], scan_out[34]  u_bank2   llc_bank   scan_in[2], scan_out[2]    233    0        yes      clk
+scan_in[35], scan_out[35]  u_bank2   llc_bank   scan_in[3], scan_out[3]    234    0        no       clk
+scan_in[36], scan_out[36]  u_bank2   llc_bank   scan_in[4], scan_out[4]    233    0        yes      clk
+scan_in[37], scan_out[37]  u_bank2   llc_bank   scan_in[5], scan_out[5]    233    0        yes      clk
 scan_in[38], scan_out[38]  u_bank2   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
 scan_in[39], scan_out[39]  u_bank2   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
-scan_in[40], scan_out[40]  u_bank2   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[40], scan_out[40]  u_bank2   llc_bank   scan_in[8], scan_out[8]    232    0        no       clk
 scan_in[41], scan_out[41]  u_bank2   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
-scan_in[42], scan_out[42]  u_bank2   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
-scan_in[43], scan_out[43]  u_bank2   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
-scan_in[44], scan_out[44]  u_bank2   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
-scan_in[45], scan_out[45]  u_bank2   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[42], scan_out[42]  u_bank2   llc_bank   scan_in[10], scan_out[10]  233    0        yes      clk
+scan_in[43], scan_out[43]  u_bank2   llc_bank   scan_in[11], scan_out[11]  233    0        yes      clk
+scan_in[44], scan_out[44]  u_bank2   llc_bank   scan_in[12], scan_out[12]  234    0        no       clk
+scan_in[45], scan_out[45]  u_bank2   llc_bank   scan_in[13], scan_out[13]  233    0        yes      clk
 scan_in[46], scan_out[46]  u_bank2   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
 scan_in[47], scan_out[47]  u_bank2   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
-scan_in[48], scan_out[48]  u_bank3   llc_bank   scan_in[0], scan_out[0]    231    0        yes      clk
+scan_in[48], scan_out[48]  u_bank3   llc_bank   scan_in[0], scan_out[0]    232    0        no       clk
 scan_in[49], scan_out[49]  u_bank3   llc_bank   scan_in[1], scan_out[1]    233    0        yes      clk
-scan_in[50], scan_out[50]  u_bank3   llc_bank   scan_in[2], scan_out[2]    234    0        no       clk
-scan_in[51], scan_out[51]  u_bank3   llc_bank   scan_in[3], scan_out[3]    233    0        yes      clk
-scan_in[52], scan_out[52]  u_bank3   llc_bank   scan_in[4], scan_out[4]    234    0        no       clk
-scan_in[53], scan_out[53]  u_bank3   llc_bank   scan_in[5], scan_out[5]    232    0        no       clk
+scan_in[50], scan_out[50]  u_bank3   llc_bank   scan_in[2], scan_out[2]    233    0        yes      clk
+scan_in[51], scan_out[51]  u_bank3   llc_bank   scan_in[3], scan_out[3]    234    0        no       clk
+scan_in[52], scan_out[52]  u_bank3   llc_bank   scan_in[4], scan_out[4]    233    0        yes      clk
+scan_in[53], scan_out[53]  u_bank3   llc_bank   scan_in[5], scan_out[5]    233    0        yes      clk
 scan_in[54], scan_out[54]  u_bank3   llc_bank   scan_in[6], scan_out[6]    234    0        no       clk
 scan_in[55], scan_out[55]  u_bank3   llc_bank   scan_in[7], scan_out[7]    233    0        yes      clk
-scan_in[56], scan_out[56]  u_bank3   llc_bank   scan_in[8], scan_out[8]    233    0        yes      clk
+scan_in[56], scan_out[56]  u_bank3   llc_bank   scan_in[8], scan_out[8]    232    0        no       clk
 scan_in[57], scan_out[57]  u_bank3   llc_bank   scan_in[9], scan_out[9]    234    0        no       clk
-scan_in[58], scan_out[58]  u_bank3   llc_bank   scan_in[10], scan_out[10]  232    0        no       clk
-scan_in[59], scan_out[59]  u_bank3   llc_bank   scan_in[11], scan_out[11]  234    0        no       clk
-scan_in[60], scan_out[60]  u_bank3   llc_bank   scan_in[12], scan_out[12]  233    0        yes      clk
-scan_in[61], scan_out[61]  u_bank3   llc_bank   scan_in[13], scan_out[13]  234    0        no       clk
+scan_in[58], scan_out[58]  u_bank3   llc_bank   scan_in[10], scan_out[10]  233    0        yes      clk
+scan_in[59], scan_out[59]  u_bank3   llc_bank   scan_in[11], scan_out[11]  233    0        yes      clk
+scan_in[60], scan_out[60]  u_bank3   llc_bank   scan_in[12], scan_out[12]  234    0        no       clk
+scan_in[61], scan_out[61]  u_bank3   llc_bank   scan_in[13], scan_out[13]  233    0        yes      clk
 scan_in[62], scan_out[62]  u_bank3   llc_bank   scan_in[14], scan_out[14]  233    0        yes      clk
 scan_in[63], scan_out[63]  u_bank3   llc_bank   scan_in[15], scan_out[15]  234    0        no       clk
 scan_in[64], scan_out[64]  u_ctrl    llc_ctrl   scan_in[0], scan_out[0]    307    0        yes      clk
