@@ -148,6 +148,12 @@ check-cell-count-faults:
 report-reset:
 	python3 scripts/reset_timing.py
 
+# Excerpts of a whole run's logs for runs/excerpts/RUN, from its build
+# folder (RUN_BUILD, build by default)
+.PHONY: run-excerpts
+run-excerpts:
+	python3 scripts/run_excerpts.py $(or $(RUN_BUILD),build) $(RUN)
+
 .PHONY: report-hold check-hold-trace-faults
 report-hold:
 	python3 scripts/hold_trace.py llc_slice $(if $(HOLD_TABLES),--rst $(HOLD_TABLES))
