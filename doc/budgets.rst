@@ -335,7 +335,7 @@ clock pin of the top's register or the top's port, to this pin, and the other wa
 
 .. Tables written by scripts/budget_tables.py, not by hand
 
-From the flat timing of the make signoff run at 837fa78, which read these netlists and parasitics:
+From the flat timing of the make signoff run at fb37d63, which read these netlists and parasitics:
 
 * ``llc_bank``: ``build/llc_bank/final/final.v`` with ``build/signoff/llc_bank/parasitics/SS.spef`` (SS) and ``build/signoff/llc_bank/parasitics/FF.spef`` (FF)
 * ``llc_ctrl``: ``build/llc_ctrl/final/final.v`` with ``build/signoff/llc_ctrl/parasitics/SS.spef`` (SS) and ``build/signoff/llc_ctrl/parasitics/FF.spef`` (FF)
@@ -358,84 +358,84 @@ From the flat timing of the make signoff run at 837fa78, which read these netlis
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 433 ps (+167 ps)
-     - 263 ps (+337 ps)
+     - 372 ps (+228 ps)
+     - 196 ps (+404 ps)
      - ``u_bank3/rst_n``
-     - top register, 418 ps
-     - +168 ps
-     - +99 ps
+     - top register, 369 ps
+     - +160 ps
+     - +76 ps
    * - ``cmd_*``
      - input
      - 811 ps (0.73)
-     - 547 ps (+264 ps)
-     - 297 ps (+514 ps)
-     - ``u_bank3/cmd_addr[9]``
-     - ``u_ctrl``, 303 ps
-     - +135 ps
-     - +72 ps
+     - 583 ps (+228 ps)
+     - 277 ps (+534 ps)
+     - ``u_bank3/cmd_addr[1]``
+     - ``u_ctrl``, 399 ps
+     - +160 ps
+     - +66 ps
    * - ``sts_*``
      - output
      - 761 ps (0.68)
-     - 473 ps (+288 ps)
-     - 262 ps (+499 ps)
-     - ``u_bank3/sts_tag[10]``
-     - ``u_ctrl``, 213 ps
-     - +141 ps
+     - 485 ps (+276 ps)
+     - 297 ps (+464 ps)
+     - ``u_bank3/sts_valid``
+     - ``u_ctrl``, 164 ps
+     - +106 ps
      - +75 ps
    * - ``bresp_*``
      - output
      - 790 ps (0.71)
-     - 732 ps (+58 ps)
-     - 407 ps (+383 ps)
+     - 619 ps (+171 ps)
+     - 398 ps (+392 ps)
      - ``u_bank0/bresp_valid``
-     - top register, 668 ps
-     - +160 ps
-     - +91 ps
+     - top register, 545 ps
+     - +97 ps
+     - +63 ps
    * - ``wbus_*``
      - input
      - 811 ps (0.73)
-     - 677 ps (+134 ps)
-     - 408 ps (+403 ps)
-     - ``u_bank3/wbus_data[60]``
-     - top register, 658 ps
-     - +49 ps
-     - +18 ps
+     - 645 ps (+166 ps)
+     - 376 ps (+435 ps)
+     - ``u_bank3/wbus_be[31]``
+     - top register, 654 ps
+     - +111 ps
+     - +42 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 564 ps (+247 ps)
-     - 303 ps (+508 ps)
-     - ``u_bank0/bist_check``
-     - top register, 538 ps
-     - +106 ps
-     - +69 ps
+     - 527 ps (+284 ps)
+     - 276 ps (+535 ps)
+     - ``u_bank0/bist_addr[0]``
+     - top register, 522 ps
+     - +70 ps
+     - +53 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 455 ps (+256 ps)
-     - 224 ps (+487 ps)
-     - ``u_bank1/bist_fail[11]``
-     - top register, 422 ps
-     - +166 ps
-     - +101 ps
+     - 433 ps (+278 ps)
+     - 213 ps (+498 ps)
+     - ``u_bank3/bist_fail[9]``
+     - top register, 345 ps
+     - +97 ps
+     - +36 ps
    * - ``scan_in*``
      - input
      - 600 ps (0.54)
-     - 566 ps (+34 ps)
-     - 499 ps (+101 ps)
-     - ``u_bank3/scan_in[2]``
-     - top port, 82 ps
-     - +33 ps
-     - +26 ps
+     - 585 ps (+15 ps)
+     - 518 ps (+82 ps)
+     - ``u_bank1/scan_in[7]``
+     - top port, 134 ps
+     - +55 ps
+     - +31 ps
    * - ``scan_out*``
      - output
      - 600 ps (0.54)
-     - 586 ps (+14 ps)
-     - 520 ps (+80 ps)
-     - ``u_bank3/scan_out[14]``
-     - top port, 115 ps
-     - +38 ps
-     - +25 ps
+     - 577 ps (+23 ps)
+     - 533 ps (+67 ps)
+     - ``u_bank3/scan_out[7]``
+     - top port, 89 ps
+     - +52 ps
+     - +34 ps
 
 ``llc_ctrl`` in ``func``:
 
@@ -454,156 +454,156 @@ From the flat timing of the make signoff run at 837fa78, which read these netlis
    * - ``rst_n``
      - input
      - 600 ps (0.54)
-     - 419 ps (+181 ps)
-     - 248 ps (+352 ps)
+     - 148 ps (+452 ps)
+     - 97 ps (+503 ps)
      - ``u_ctrl/rst_n``
-     - top register, 394 ps
-     - +276 ps
-     - +163 ps
+     - top register, 134 ps
+     - +56 ps
+     - +43 ps
    * - ``req_valid``, ``req_addr*``, ``req_pc*``, ``req_op*``, ``req_src*``, ``req_id*``
      - input
      - 300 ps (0.27)
-     - 164 ps (+136 ps)
-     - 98 ps (+202 ps)
-     - ``u_ctrl/req_addr[39]``
-     - top register, 146 ps
-     - +22 ps
-     - +22 ps
+     - 176 ps (+124 ps)
+     - 91 ps (+209 ps)
+     - ``u_ctrl/req_op[2]``
+     - top register, 155 ps
+     - +40 ps
+     - +24 ps
    * - ``req_credit``
      - output
      - 300 ps (0.27)
-     - 278 ps (+22 ps)
-     - 124 ps (+176 ps)
+     - 250 ps (+50 ps)
+     - 112 ps (+188 ps)
      - ``u_ctrl/req_credit``
-     - top register, 225 ps
-     - +193 ps
-     - +70 ps
+     - top register, 182 ps
+     - +151 ps
+     - +57 ps
    * - ``rsp_credit``
      - input
      - 300 ps (0.27)
-     - 136 ps (+164 ps)
-     - 88 ps (+212 ps)
+     - 153 ps (+147 ps)
+     - 85 ps (+215 ps)
      - ``u_ctrl/rsp_credit``
-     - top register, 120 ps
-     - +43 ps
-     - +32 ps
+     - top register, 133 ps
+     - +57 ps
+     - +34 ps
    * - ``wbuf_lines*``, ``wbuf_head_full``
      - input
      - 680 ps (0.61)
-     - 432 ps (+248 ps)
-     - 247 ps (+433 ps)
+     - 460 ps (+220 ps)
+     - 235 ps (+445 ps)
      - ``u_ctrl/wbuf_head_full``
-     - top register, 398 ps
-     - +74 ps
-     - +48 ps
+     - top register, 449 ps
+     - +81 ps
+     - +46 ps
    * - ``wbuf_pop``, ``wbuf_bank*``
      - output
      - 811 ps (0.73)
-     - 515 ps (+296 ps)
-     - 291 ps (+520 ps)
+     - 558 ps (+253 ps)
+     - 266 ps (+545 ps)
      - ``u_ctrl/wbuf_pop``
-     - ``u_bank0``, 294 ps
-     - +165 ps
-     - +68 ps
+     - top register, 485 ps
+     - +136 ps
+     - +65 ps
    * - ``ready``
      - output
      - 400 ps (0.36)
-     - 298 ps (+102 ps)
-     - 132 ps (+268 ps)
+     - 296 ps (+104 ps)
+     - 140 ps (+260 ps)
      - ``u_ctrl/ready``
-     - top register, 232 ps
-     - +169 ps
-     - +70 ps
+     - top register, 234 ps
+     - +158 ps
+     - +67 ps
    * - ``cmd_*``
      - output
      - 811 ps (0.73)
-     - 598 ps (+213 ps)
-     - 326 ps (+485 ps)
-     - ``u_ctrl/cmd_addr[35]``
-     - ``u_bank3``, 339 ps
-     - +116 ps
-     - +55 ps
+     - 608 ps (+203 ps)
+     - 304 ps (+507 ps)
+     - ``u_ctrl/cmd_addr[1]``
+     - ``u_bank3``, 399 ps
+     - +139 ps
+     - +56 ps
    * - ``sts_*``
      - input
      - 711 ps (0.64)
-     - 410 ps (+301 ps)
-     - 235 ps (+476 ps)
-     - ``u_ctrl/sts_parity[0]``
-     - ``u_bank0``, 193 ps
-     - +99 ps
-     - +63 ps
+     - 403 ps (+308 ps)
+     - 262 ps (+449 ps)
+     - ``u_ctrl/sts_way[0]``
+     - ``u_bank0``, 214 ps
+     - +96 ps
+     - +69 ps
    * - ``qry_valid``, ``qry_kind*``, ``qry_addr*``, ``qry_qid*``
      - output
      - 680 ps (0.61)
-     - 532 ps (+148 ps)
-     - 291 ps (+389 ps)
-     - ``u_ctrl/qry_addr[12]``
-     - top register, 462 ps
-     - +200 ps
-     - +101 ps
+     - 462 ps (+218 ps)
+     - 247 ps (+433 ps)
+     - ``u_ctrl/qry_addr[37]``
+     - top register, 368 ps
+     - +173 ps
+     - +86 ps
    * - ``qry_credit``, ``qry_rsp_valid``, ``qry_rsp*``
      - input
      - 500 ps (0.45)
-     - 400 ps (+100 ps)
-     - 242 ps (+258 ps)
-     - ``u_ctrl/qry_rsp[2]``
-     - top register, 343 ps
-     - +194 ps
-     - +131 ps
+     - 282 ps (+218 ps)
+     - 177 ps (+323 ps)
+     - ``u_ctrl/qry_credit``
+     - top register, 250 ps
+     - +106 ps
+     - +80 ps
    * - ``err_parity``, ``err_timeout``, ``err_protocol``, ``pred_drops*``
      - output
      - 600 ps (0.54)
-     - 441 ps (+159 ps)
-     - 246 ps (+354 ps)
-     - ``u_ctrl/pred_drops[8]``
-     - top register, 376 ps
-     - +186 ps
-     - +101 ps
+     - 378 ps (+222 ps)
+     - 224 ps (+376 ps)
+     - ``u_ctrl/err_timeout``
+     - top register, 281 ps
+     - +145 ps
+     - +89 ps
    * - ``err_clear``
      - input
      - 600 ps (0.54)
-     - 371 ps (+229 ps)
-     - 247 ps (+353 ps)
+     - 301 ps (+299 ps)
+     - 234 ps (+366 ps)
      - ``u_ctrl/err_clear``
-     - top register, 312 ps
-     - +254 ps
-     - +168 ps
+     - top register, 278 ps
+     - +192 ps
+     - +165 ps
    * - ``bist_run``, ``bist_session*``, ``bist_we``, ``bist_re``, ``bist_addr*``, ``bist_wbit``, ``bist_check``, ``bist_expect``, ``bist_clear``
      - input
      - 811 ps (0.73)
-     - 586 ps (+225 ps)
-     - 379 ps (+432 ps)
-     - ``u_ctrl/bist_session[1]``
-     - top register, 541 ps
-     - +347 ps
-     - +232 ps
+     - 544 ps (+267 ps)
+     - 354 ps (+457 ps)
+     - ``u_ctrl/bist_addr[5]``
+     - top register, 523 ps
+     - +319 ps
+     - +219 ps
    * - ``bist_fail*``
      - output
      - 711 ps (0.64)
-     - 491 ps (+220 ps)
-     - 268 ps (+443 ps)
-     - ``u_ctrl/bist_fail[3]``
-     - top register, 428 ps
-     - +237 ps
-     - +133 ps
+     - 475 ps (+236 ps)
+     - 288 ps (+423 ps)
+     - ``u_ctrl/bist_fail[1]``
+     - top register, 388 ps
+     - +227 ps
+     - +121 ps
    * - ``scan_in*``
      - input
      - 850 ps (0.77)
-     - 769 ps (+81 ps)
-     - 645 ps (+205 ps)
-     - ``u_ctrl/scan_in[0]``
-     - top port, 278 ps
-     - +127 ps
-     - +105 ps
+     - 761 ps (+89 ps)
+     - 646 ps (+204 ps)
+     - ``u_ctrl/scan_in[5]``
+     - top port, 273 ps
+     - +89 ps
+     - +84 ps
    * - ``scan_out*``
      - output
      - 850 ps (0.77)
-     - 803 ps (+47 ps)
-     - 652 ps (+198 ps)
-     - ``u_ctrl/scan_out[3]``
-     - top port, 329 ps
-     - +243 ps
-     - +145 ps
+     - 801 ps (+49 ps)
+     - 655 ps (+195 ps)
+     - ``u_ctrl/scan_out[8]``
+     - top port, 306 ps
+     - +161 ps
+     - +106 ps
 
 The least margin of each partition in every mode:
 
@@ -618,33 +618,33 @@ The least margin of each partition in every mode:
    * - ``func``
      - ``llc_bank``
      - 1111 ps
-     - setup +14 ps (``scan_out*``), hold +33 ps (``scan_in*``)
-     - setup +80 ps (``scan_out*``), hold +18 ps (``wbus_*``)
+     - setup +15 ps (``scan_in*``), hold +52 ps (``scan_out*``)
+     - setup +67 ps (``scan_out*``), hold +31 ps (``scan_in*``)
    * - ``func``
      - ``llc_ctrl``
      - 1111 ps
-     - setup +22 ps (``req_credit``), hold +22 ps (``req_valid``)
-     - setup +176 ps (``req_credit``), hold +22 ps (``req_valid``)
+     - setup +49 ps (``scan_out*``), hold +40 ps (``req_valid``)
+     - setup +188 ps (``req_credit``), hold +24 ps (``req_valid``)
    * - ``mbist``
      - ``llc_bank``
      - 1111 ps
-     - setup +14 ps (``scan_out*``), hold +33 ps (``scan_in*``)
-     - setup +80 ps (``scan_out*``), hold +18 ps (``wbus_*``)
+     - setup +15 ps (``scan_in*``), hold +52 ps (``scan_out*``)
+     - setup +67 ps (``scan_out*``), hold +31 ps (``scan_in*``)
    * - ``mbist``
      - ``llc_ctrl``
      - 1111 ps
-     - setup +22 ps (``req_credit``), hold +22 ps (``req_valid``)
-     - setup +176 ps (``req_credit``), hold +22 ps (``req_valid``)
+     - setup +49 ps (``scan_out*``), hold +40 ps (``req_valid``)
+     - setup +188 ps (``req_credit``), hold +24 ps (``req_valid``)
    * - ``shift``
      - ``llc_bank``
      - 10000 ps
-     - setup +2260 ps (``scan_out*``), hold +33 ps (``scan_in*``)
-     - setup +2326 ps (``scan_out*``), hold +18 ps (``wbus_*``)
+     - setup +2261 ps (``scan_in*``), hold +52 ps (``scan_out*``)
+     - setup +2313 ps (``scan_out*``), hold +31 ps (``scan_in*``)
    * - ``shift``
      - ``llc_ctrl``
      - 10000 ps
-     - setup +2722 ps (``req_credit``), hold +22 ps (``req_valid``)
-     - setup +2876 ps (``req_credit``), hold +22 ps (``req_valid``)
+     - setup +2750 ps (``req_credit``), hold +40 ps (``req_valid``)
+     - setup +2888 ps (``req_credit``), hold +24 ps (``req_valid``)
 
 .. End of the written tables
 

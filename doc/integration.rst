@@ -276,8 +276,8 @@ File                                              Contents
 ``NAME_ss.lib``, ``_tt.lib``, ``_ff.lib``         timing view at SS, TT and FF
 ``NAME_ss.spef``, ``_tt.spef``, ``_ff.spef``      parasitics for each corner
 ``NAME_func.sdc``, ``_mbist.sdc``, ``_shift.sdc`` constraints of each mode
-``NAME_scan_chains.tsv``                          each chain's ports, clock, length and whether it
-                                                  inverts
+``NAME_scan_chains.tsv``                          each chain's ports, clock, length, whether it
+                                                  inverts, and its lockup latches
 ``NAME_scan_flops.tsv``                           each chain's flops in shift order, position 0 next
                                                   to ``scan_in``
 ``llc_slice_clock.tsv``                           clock arrival at the slice's sinks at each corner

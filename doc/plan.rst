@@ -29,105 +29,126 @@ The three levels were planned at about 119,000 cells and 77 macros. We count log
 the tie cells among them, and leave out the tap, filler and decap cells, the macros and the
 partitions. The slice counts four banks. ``make report-cells`` reads the counts from each level's
 synthesized netlist and stage DEFs, and also splits the layout's growth by kind and its buffers by
-bus. The make signoff run at 837fa78 gives the table below (``make report-cells``); "final" is
-the stage that each level hands off, its timing ECO for the bank and the top.
+bus. The make signoff run at fb37d63 gives the table below; "final" is the stage that each level
+hands off, its timing ECO at every level.
 
 ================= =========== ======= ========== ======= ======= =========
 Level             Synthesized Placed  Clock tree Routed  Final   Tap cells
 ================= =========== ======= ========== ======= ======= =========
-``llc_bank`` each 18,448      22,126  23,139     23,605  24,086  7,080
-``llc_ctrl``      12,879      14,286  14,529     14,623  14,623  977
-``llc_slice``     9,342       19,826  20,707     23,543  25,521  20,200
-slice             96,013      122,616 127,792    132,586 136,488 49,497
+``llc_bank`` each 18,448      22,154  22,396     22,737  23,047  7,080
+``llc_ctrl``      12,879      14,286  14,562     14,616  14,430  977
+``llc_slice``     9,338       19,790  20,088     21,864  23,503  20,200
+slice             96,009      122,692 124,234    127,428 130,121 49,497
 ================= =========== ======= ========== ======= ======= =========
 
-Synthesis gives 96,013 cells, 19% under the plan, and the finished slice holds 136,488, 15% over
-it. A bank ends 9% over its estimate and control 27% under it, because control's queues and
-tracker came out narrower than planned. The top's estimate of 11,000 left out the buffers that its
-565 um die needs on every bus that crosses it, and its hold buffers, so its 9,342 synthesized cells
-became 25,521. These are the top's port buffers, repeaters and hold buffers by bus:
+Synthesis gives 96,009 cells, 19% under the plan, and the finished slice holds 130,121, 9% over
+it (136,488 in release 1.3). A bank ends 5% over its estimate and control 28% under it, because
+control's queues and tracker came out narrower than planned. The top's estimate of 11,000 left
+out the buffers that its 565 um die needs on every bus that crosses it, and its hold buffers, so
+its 9,338 synthesized cells became 23,503: 1,475 port buffers, 7,443 repeaters, 4,678 hold
+buffers, 319 clock tree buffers and 100 scan lockup latches among them. A bank holds 884 hold
+buffers (1,662 in release 1.3), since its hold repair may use the delay cells HB1 to HB4, which
+give the 50 ps that a fakeram input needs in one cell where buffers took two or three.
 
-================================================ ============ ========= ============ ======
-Bus                                              Port buffers Repeaters Hold buffers All
-================================================ ============ ========= ============ ======
-write data                                       290          2,997     1,587        4,874
-response                                         287          2,426     324          3,037
-ring                                             576          807       1,139        2,522
-scan                                             138          577       1,335        2,050
-request and command                              82           760       722          1,564
-BIST, query, status, register port, reset, other 105          1,091     516          1,712
-all                                              1,478        8,658     5,623        15,759
-================================================ ============ ========= ============ ======
+Area and power targets
+~~~~~~~~~~~~~~~~~~~~~~
 
-The clock tree adds 266 cells, the scan enable trees and chain ends 168 and the timing repair's
-rebuilt logic 188. Of the synthesized cells 208 go, among them all 17 tie cells, and the repair of
-tie fanout places 6 new ones. The run at 9a07903, whose top was laid out on the partitions' real
-views, had 29,218 cells there, 9,482 of them hold buffers; the top now lays out on budget views
-(``doc/budgets.rst``), and its repair no longer spends what the partitions leave over.
+After release 1.3 the slice was taken down in area and power with the same specification and
+limits. The targets below are the project's, not the specification's, and are not in the limits:
+
+====================================== ==================================================== ===============
+Target                                 Derivation                                           Result
+====================================== ==================================================== ===============
+the top at most 1,500 hold buffers     release 1.3's 5,623 less the 3,313 behind input      4,678, missed
+                                       ports that skew and insertion delay cost, the about
+                                       1,040 on scan links between gate branches and the
+                                       675 on partition paths, plus about one buffer on
+                                       each of the 650 input bits and a few hundred for the
+                                       margins
+the slice at most 132,000 cells        136,488 less the 4,123 hold buffers above 1,500, the 130,121, met
+                                       180 extra tie cells and the 755 repeater pairs
+                                       (131,430), rounded up
+the top's and the slice's sign-off     fewer cells switch and leak less                     12.77 and 436.89 mW, met
+power below release 1.3's
+(12.8 mW of the top's own logic and
+436.9 mW for the slice)
+every level's sign-off setup and hold  flat timing reads hold inside a block 4 to 6 ps      +12.0 ps least, met
+slack at least +10 ps                  worse than the block alone, and sign-off a few ps
+                                       below the flow
+every port register of the top within  about half of the 35 ps that the port budgets set    +19.7, +31.6 ps, missed
+15 ps of the mean arrival at SS and FF aside for the tree's spread
+====================================== ==================================================== ===============
+
+The run record Area and power recovery gives each cause, its fix and what did not work.
 
 Where the top's hold buffers stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repair after the clock tree placed 1,307 hold buffers, the repair after global routing 2,342
-and the top's timing ECO 1,974. ``make report-hold`` (``scripts/hold_trace.py``) gives each one
-to the first worst minimum-delay path that it stands on, in the modes func, mbist and shift at FF
-and then at SS, on sign-off's parasitics and the partitions' real views, and places all 5,623 of
-the run's top (its whole output is in ``runs/excerpts/837fa78/hold_trace.txt``):
+The repairs and the ECO place the top's hold buffers, and ``make report-hold``
+(``scripts/hold_trace.py``) gives each one to the first worst minimum-delay path that it stands
+on, in the modes func, mbist and shift at FF and then at SS, on sign-off's parasitics and the
+partitions' real views. In the make signoff run at fb37d63 (``runs/excerpts/fb37d63/hold_trace.txt``):
 
-======================================= ============ ================================================
-Paths                                   Hold buffers Worst slack less the buffers, FF
-======================================= ============ ================================================
-input ports to the top's registers      3,313        -59.5 ps scan, -38.7 write data, -33.3 ring
-write buffer registers among themselves 1,336        -17.3 ps
-partitions' outputs and inputs          675          +34.5 ps
-other registers of the top              175          +7.3 ps
-the top's registers to output ports     124          +50.6 ps
-======================================= ============ ================================================
+======================================= ============ ============
+Paths                                   Release 1.3  fb37d63
+======================================= ============ ============
+input ports to the top's registers      3,293        2,578
+write buffer registers among themselves 1,336        1,210
+partitions' paths, with ``scan_in`` to  695          625
+a partition
+other registers of the top              175          144
+the top's registers to output ports     124          104
+on no worst path                        0            17
+all                                     5,623        4,678
+======================================= ============ ============
 
-The first row holds 20 buffers before the partitions' scan inputs, the third the paths from the
-partitions' outputs to the top's registers, to the other partition and to ``scan_out``.
+Most stand behind input ports. Every input's minimum delay is 0 at the clock of the reference
+register that the port budgets count from (the one nearest the mean arrival), and the timer takes
+that clock early and the capturing register's late, with no reconvergence credit between the two.
+The designed clock tree brought the top's insertion delay at FF from 280.6 to 251.3 ps and the
+south band's port registers close to the mean, but the derates alone still set about a tenth of
+the insertion delay between the two clocks. The report measures 25 to 34 ps at FF on the south
+edge's request and write data ports, 42 ps on the query's and 60 ps on the ring's west edge,
+whose registers sit in the north band and far down the tree. With 8 ps of uncertainty and about
+5 ps of hold time, each input bit needs 35 to 70 ps more than its port buffer and wire give. The
+insertion delay cannot fall much further, because the top's registers must see the clock with
+the banks' registers, about 230 ps (SS) behind the banks' clock pins. The write buffer's paths
+among its registers are now mostly functional: the scan links between its gate branches go
+through the 100 lockup latches.
 
-Most of them stand behind input ports. Every input's minimum delay is 0 at the clock of the
-reference register that the port budgets count from (the one nearest the mean arrival), and the
-timer takes that clock early and the capturing register's late; the reports show no reconvergence
-credit between the two. At FF the top's clock reaches its registers after 250 to 310 ps, and the
-5% derates on each side set about a tenth of that, some 25 to 30 ps, between the two clocks (an
-estimate from the derates, not a figure that the report splits out). The report measures the
-whole distance: 36 to 39 ps on the south edge's request and write data ports and 62 to 69 ps on
-the ring's west edge and the query's north edge, whose registers sit farther down the tree. With
-8 ps of uncertainty and 3 to 8 ps of hold time, each input bit needs 35 to 60 ps more than its
-port buffer and wire give, three to five buffers a bit on 288 ring, 256 write data and 80 request
-bits. The write buffer's registers, behind the clock gates of its eight entries and its head,
-need them mostly on the scan connections from one register to the next: about 1,040 of the 1,336
-stand on paths that end at a scan input. The partitions' paths would keep at least 34.5 ps of
-hold without their buffers on the real views: the top repairs them against the budget views, in
-which a partition's output comes as early as its hold budget allows, as the top must keep to its
-share.
+Cells that do nothing for the function
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-By the slack that a path would have without its hold buffers (its slack less the buffers' delay
-on it, which leaves out the load and wire that they change), 2,850 buffers stand on paths that
-would fail, 332 on paths that the repair's 10 ps margin asks for, 1,051 on paths that the top
-ECO's 20 ps target asks for, and 1,390 on paths that would keep 20 ps or more, about half of them
-(675) the partitions' paths above and 124 those to the output ports. The margins stay, since
-sign-off reads the top's hold a few ps below the flow (``runs/top-eco.rst``).
+Release 1.3 held three kinds, and the timing ECO of every level now removes the first two.
 
-Some cells do nothing for the function:
+* Tie cells. The floorplan's repair of tie fanout gives every tied pin a tie cell of its own, so
+  control tied the 46 write mask bits of each of its four ``fakeregfile_32x46`` macros high
+  through 184 cells, and each reset synchronizer of the top had a second tie cell. The ECO joins
+  the tie cells that tie one instance with one value onto one cell at the middle of its pins
+  (``flow/common/share_ties.tcl``). The shared net is kept under dont_touch, because the repairs
+  of slew and load would otherwise give every pin its own cell again.
+* Repeater pairs. Two buffers or inverters in series less than 5 um apart, the first driving the
+  second alone, do the work of one cell. In the partitions nearly all came from timing-driven
+  global placement, which keeps the buffering of its last round, and at the top from the repair
+  after global routing, whose slew repair puts a buffer right behind a small inverter. After its
+  repairs the ECO replaces each pair by one cell (``flow/common/merge_repeaters.tcl``): an
+  inverter pair or a buffer pair becomes a buffer, a mixed pair an inverter, at least as strong
+  as the second cell and of its flavor. A merge is undone where the setup or hold slack at the
+  pair's driver or at the new cell falls below both its old value and 20 ps. Clock nets, hold
+  buffers and port buffers are left alone.
+* Registers with a tied data input and no asynchronous set or reset stay, 3 in a bank and 5 in
+  control. In a bank they are ``u_pipe.t3_commit_entry[27]`` to ``[29]``, fields of the tag entry
+  that every commit writes with the same value. In control they are bit 7 of
+  ``u_arb.data_busy[0]`` to ``[3]`` and bit 10 of ``u_arb.return_busy``, the top bits of busy
+  shift registers that only shift in zeros. Synthesis keeps every register for the sign-off
+  register check, and removing them needs an RTL change.
 
-* Control ties each of the 46 write mask bits of its four ``fakeregfile_32x46`` macros high through
-  a tie cell of its own, 184 in all, because the floorplan's repair of tie fanout gives every tied
-  pin its own cell. One cell a macro would do, 180 fewer. The top's reset synchronizers have 2
-  such cells too.
-* Two repeaters in series less than 5 um apart, the first driving the second alone, do the work of
-  one cell: 102 such pairs in a bank, 3 in control and 344 at the top. Nearly all begin with an
-  inverter that the repairs placed.
-* Registers with a tied data input and no asynchronous set or reset, 3 in a bank and 5 in control,
-  stay because synthesis keeps every register for the sign-off register check. The planned size
-  below leaves them in.
-
-The figures support a planned size of about 135,600 cells, the finished slice less the 180 tie
-cells and the 755 repeater pairs above: 23,984 a bank, 14,440 for control and 25,177 for the top.
-These cells are not removed in the signed-off layout; removing them needs the levels laid out and
-signed off again.
+Control hands off its ECO for this, and its ECO repairs real hold misses alone, since at the
+flow's 10 ps margin it padded 216 paths that release 1.3 handed off at +8.9 ps. In the run the
+slice has no extra tie cell. Of the 755 repeater pairs, 9 remain in a bank and 19 at the top,
+where the merge was undone for slack or the pair begins or ends at a port buffer, which sign-off
+wants on every port. Every cell left has a reason, so the planned size is corrected to the
+finished slice, about 130,100 cells.
 
 The number of ways is the parameter that moves size most, and 12 to 16 are accepted after trial
 synthesis. We keep 16 (``WAYS`` in ``llc_pkg``), which give the full 256 KB. The synthesized
@@ -660,21 +681,61 @@ models check and their results.
 Final figures
 -------------
 
-The make signoff run at 837fa78 rebuilt every level from a fresh clone and signed each off whole,
+The make signoff run at fb37d63 rebuilt every level from a fresh clone and signed each off whole,
 every level with its timing ECO:
 
-========================= ========= ======== ======== ========= ====== ======= ===============
-Level                     Setup SS  Hold FF  Power    Drop      Cells  Util.   Verdict
-========================= ========= ======== ======== ========= ====== ======= ===============
-``llc_bank``              +30.8 ps  +12.7 ps 97.4 mW  0.64%     24,086 54.4%   PASS
-``llc_ctrl``              +41.2 ps  +11.1 ps 34.4 mW  0.56%     14,623 53.2%   PASS
-``llc_slice``             +22.7 ps  +17.3 ps 436.9 mW 1.88%     25,521 n/a     PASS
-flat, every level         +20.7 ps  +11.7 ps n/a      n/a       n/a    n/a     n/a
-========================= ========= ======== ======== ========= ====== ======= ===============
+========================= ========= ======== ======== ========= ====== ===============
+Level                     Setup SS  Hold FF  Power    Drop      Cells  Verdict
+========================= ========= ======== ======== ========= ====== ===============
+``llc_bank``              +29.2 ps  +12.5 ps 97.4 mW  0.67%     23,047 PASS
+``llc_ctrl``              +47.4 ps  +12.0 ps 34.4 mW  0.56%     14,430 PASS
+``llc_slice``             +145.1 ps +14.2 ps 436.9 mW 1.88%     23,503 PASS
+flat, every level         +55.7 ps  +12.5 ps n/a      n/a       n/a    n/a
+========================= ========= ======== ======== ========= ====== ===============
 
 The top's slack is timed on the partitions' views; the top was laid out on their budget views.
-Control hands off its finished database and the bank and the top their timing ECOs. Every own
-check and every fault case passed in the run; its DEFs and netlists are byte for byte those of
-the run at c257ecf (runs/signoff-c257ecf.rst), whose budget fault case failed on its own stale bad
-input, and its partitions' GDS files differ from that run's only in their header dates.
-runs/signoff-837fa78.rst has the whole account.
+The drop is the worst rail's, against 1% in a partition and 2% at the top, and
+``runs/excerpts/fb37d63/`` holds the reports' verdict lines. The run's disk filled during its hand-off step, so the hand-off and the
+two ring pin checks ran again on the same build after it and passed; every other own check and
+fault case passed in the run. ``runs/signoff-fb37d63.rst`` has the whole account.
+
+Known weaknesses
+----------------
+
+These stand in the signed-off design and are not mended. Each was found by a check, a trial or
+by reasoning, and none is hidden by a bound or a waiver.
+
+* The top's flow slack is thin: its hand-off stops below 0, and the stage it hands off reads
+  +3.7 ps of setup and +22.7 ps of hold on the partitions' budget views. The top ECO's 20 ps hold target yields to its
+  10 ps setup margin where setup blocks it.
+* The north band's registers see the clock late at FF, because their branch is mostly wire, which
+  the fast corner does not speed up, and the outer banks' registers stand up to about 32 ps after
+  the top's in flat timing at FF (11 ps in release 1.3). Flat timing passes.
+* The top's hold-buffer total moves by hundreds from one layout to the next, so it is judged on
+  the integrated layout and by class of path.
+* The bank's hold repair uses delay cells, which cost setup margin: the bank's flow setup slack
+  fell from +30.8 to +20.1 ps.
+* Control hands off an ECO with a hold margin of 0, so its sign-off hold rests on the flow's own
+  margin of 10 ps from the repair after global routing.
+* One reset synchronizer serves the whole die, and its release reaches every register as
+  synchronous data. ``make report-reset`` gives its timing. Recovery is checked only at the
+  synchronizers' own pins against the 1,000 ps bound of the reset port, and removal is not
+  checked anywhere, since the reset ports carry no hold check.
+* Equivalence holds ``scan_en`` at 0, and at the top runs without the clock-control rule, so the
+  ``clk`` and ``cfg_clk`` crossings are not proved there.
+* The DRC deck runs on the windows that the sign-off command draws, not on the whole die.
+* The bench judges no output during scan shift and for the two clock edges after it. The scan
+  shift and the BIST runs on the routed netlists have no delays, so a race between a lockup latch
+  and the flop before it is excluded only by the hold timing.
+* The bank's grid step warns of missing M4 to M5 vias at macro stripe edges (the grid and drop
+  checks pass).
+* The budget view tells a port's two clock-to-output arcs apart by their first table value, and
+  keys its rows by the pins that clocks are defined on. The budget check's fault case takes its
+  spoiled budget from the check's own table of the real run, so it shows that the check compares
+  use against budget, not that the use it measures is right.
+* The hold trace's slack without a path's hold buffers subtracts their delay and leaves out the
+  load and wire that they change.
+* The partitions' view lists are written twice (``flow/llc_slice/config.mk`` and
+  ``llc_slice.mk``).
+* The report excerpts in ``runs/excerpts/`` are verdict lines copied from the run's logs with
+  grep, with no committed generator, and figures stand in several documents, each naming its run.

@@ -44,6 +44,10 @@ make signoff at 837fa78     llc_slice signed off    +22.7      0       +17.3  n/
 make signoff at 837fa78     all       flat timing   +20.7      0       +11.7  n/a                   n/a     n/a             signoff-837fa78.rst
 scan restitch, first top    llc_slice GDS           +41.7      0       +20.3  n/a                   n/a     n/a             top-scan-lockups.rst
 scan restitch, second top   llc_slice GDS           +89.0      0       +18.5  n/a                   n/a     n/a             top-scan-lockups.rst
+make signoff at fb37d63     llc_bank  signed off    +29.2      0       +12.5  n/a                   0       3,225           signoff-fb37d63.rst
+make signoff at fb37d63     llc_ctrl  signed off    +47.4      0       +12.0  n/a                   0       2,254           signoff-fb37d63.rst
+make signoff at fb37d63     llc_slice signed off    +145.1     0       +14.2  n/a                   0       3,466           signoff-fb37d63.rst
+make signoff at fb37d63     all       flat timing   +55.7      0       +12.5  n/a                   n/a     n/a             signoff-fb37d63.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route

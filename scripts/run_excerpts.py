@@ -8,7 +8,8 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 VERDICT = re.compile(r"^(PASS|FAIL|N/A|OPEN|figures:|SIGNOFF)")
-MAKE_LINE = re.compile(r"^make(\[\d+\])?: (Entering|Leaving) directory")
+# make's own lines and the commands that it echoes, and the tools' banners
+MAKE_LINE = re.compile(r"^make(\[\d+\])?: (Entering|Leaving) directory|^(mkdir|cd|python3|for) |^\s+/|\\$|generated-by:")
 
 # Excerpt, the log it comes from, and what is kept
 SIGNOFF_LOGS = {f"{level}.txt": f"signoff_{level}.log" for level in ("llc_bank", "llc_ctrl", "llc_slice")}
