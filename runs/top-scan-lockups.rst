@@ -79,7 +79,7 @@ where the repair after global routing converged sooner with fewer scan endpoints
 
 Checks on the second top (74f07fa): scan shift through all 90 chains of the routed netlists
 (``make check-scan-shift-routed-llc_slice``), equivalence of its final netlist with ``scan_en``
-at 0 (``make eqcheck-llc_slice STAGE=final``), ``check-floorplan-llc_slice``, ``check-targets``,
+at 0 (``make equivalence-llc_slice STAGE=final``), ``check-floorplan-llc_slice``, ``check-targets``,
 ``check-port-skew-llc_slice`` (-18.9 / +17.2 ps at SS / FF) and ``check-test-tables`` passed,
 and so did the sign-off groups ``slack``, ``clocks``, ``structure`` (100 latches listed),
 ``electrical``, ``crossings``, ``sdc`` and ``constrained``, each with its own ``--out``. The
