@@ -29,7 +29,7 @@ The three levels were planned at about 119,000 cells and 77 macros. We count log
 the tie cells among them, and leave out the tap, filler and decap cells, the macros and the
 partitions. The slice counts four banks. ``make report-cells`` reads the counts from each level's
 synthesized netlist and stage DEFs, and also splits the layout's growth by kind and its buffers by
-bus. The make signoff run at fb37d63 gives the table below; "final" is the stage that each level
+bus. The make signoff run at 90a42c2 gives the table below; "final" is the stage that each level
 hands off, its timing ECO at every level.
 
 ================= =========== ======= ========== ======= ======= =========
@@ -87,7 +87,7 @@ Where the top's hold buffers stand
 The repairs and the ECO place the top's hold buffers, and ``make report-hold``
 (``scripts/hold_trace.py``) gives each one to the first worst minimum-delay path that it stands
 on, in the modes func, mbist and shift at FF and then at SS, on sign-off's parasitics and the
-partitions' real views. In the make signoff run at fb37d63 (``runs/excerpts/fb37d63/hold_trace.txt``):
+partitions' real views. In the make signoff run at 90a42c2 (``runs/excerpts/90a42c2/hold_trace.txt``):
 
 ======================================= ============ ============
 Paths                                   Release 1.3  fb37d63
@@ -681,7 +681,7 @@ models check and their results.
 Final figures
 -------------
 
-The make signoff run at fb37d63 rebuilt every level from a fresh clone and signed each off whole,
+The make signoff run at 90a42c2 rebuilt every level from a fresh clone and signed each off whole,
 every level with its timing ECO:
 
 ========================= ========= ======== ======== ========= ====== ===============
@@ -695,9 +695,9 @@ flat, every level         +55.7 ps  +12.5 ps n/a      n/a       n/a    n/a
 
 The top's slack is timed on the partitions' views; the top was laid out on their budget views.
 The drop is the worst rail's, against 1% in a partition and 2% at the top, and
-``runs/excerpts/fb37d63/`` holds the reports' verdict lines. The run's disk filled during its hand-off step, so the hand-off and the
-two ring pin checks ran again on the same build after it and passed; every other own check and
-fault case passed in the run. ``runs/signoff-fb37d63.rst`` has the whole account.
+``runs/excerpts/90a42c2/`` holds the reports' verdict lines. Every own check and fault case
+passed in the same run, and its figures equal those of the earlier run at fb37d63, whose hand-off
+step had failed on a full disk. ``runs/signoff-90a42c2.rst`` has the whole account.
 
 Known weaknesses
 ----------------

@@ -10,19 +10,21 @@ exactly two cycles.
 
 ![Routed slice: partitions, macros, cell areas and the top's signal wires](doc/figures/slice_layout.png)
 
-The routed slice of the `make signoff` run at commit fb37d63, drawn from the levels' DEFs by
+The routed slice of the `make signoff` run at commit fb37d63 (the same layout as 90a42c2), drawn from the levels' DEFs by
 `make layout-pictures`: partitions light grey, macros blue, standard-cell areas sand, and the
 top's signal wires on M2 to M7, without the supply grid. The four banks stand in a row, control
 sits at the south centre, and the top's clock tree is drawn in `doc/figures/clock_tree.png`.
 
 ## Release 1.4
 
-Release 1.4 is the `make signoff` run at commit fb37d63, from a fresh clone with `build/` empty,
-and the views of its `make handoff` step. It gave **SIGNOFF PASS at all three levels** (`llc_bank` 26 checks, `llc_ctrl` 26,
-`llc_slice` 28) and every own script and fault case passed, except that the machine's disk
-filled during the hand-off step; the hand-off and the two ring pin checks then ran again on the
-run's build and passed, so `make signoff` itself exited 1 on those three steps. `runs/signoff-fb37d63.rst` records the run,
-and `runs/area-power.rst` compares it with release 1.3 (the run at 837fa78).
+Release 1.4 is the `make signoff` run at commit 90a42c2, from a fresh clone with `build/` empty
+and the lock beside it, and the views of its `make handoff` step. It gave **SIGNOFF PASS at all
+three levels** (`llc_bank` 27 checks, `llc_ctrl` 27, `llc_slice` 29, the lock among them) and
+every own script and fault case passed in the same run. Its layouts and figures equal those of
+the earlier run at fb37d63, whose hand-off step had failed on a full disk.
+`runs/signoff-90a42c2.rst` records the run, and `runs/area-power.rst` compares the layout with
+release 1.3 (the run at 837fa78). The landing checks at 90a42c2 in a clean clone with an empty
+HOME gave 21 passed, 0 failed in 743 s.
 
 ## Targets and results
 
@@ -48,8 +50,8 @@ and `runs/area-power.rst` compares it with release 1.3 (the run at 837fa78).
 
 ## Closed
 
-* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (fb37d63), with the bench
-  and model locked and the lock passing at every level;
+* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (90a42c2), with the bench
+  and model locked, the lock passing at every level, and every own script and fault case passing;
 * the top's designed clock tree: a trunk to a hub and timed branches to every region, gate and
   partition (`runs/top-clock.rst`, the plan's Clocking section), insertion at FF 280.6 to 251.3 ps;
 * scan chains ordered on the clock tree, with 100 lockup latches between gate branches
