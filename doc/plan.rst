@@ -90,7 +90,7 @@ on, in the modes func, mbist and shift at FF and then at SS, on sign-off's paras
 partitions' real views. In the make signoff run at 90a42c2 (``runs/excerpts/90a42c2/hold_trace.txt``):
 
 ======================================= ============ ============
-Paths                                   Release 1.3  fb37d63
+Paths                                   Release 1.3  90a42c2
 ======================================= ============ ============
 input ports to the top's registers      3,293        2,578
 write buffer registers among themselves 1,336        1,210

@@ -8,7 +8,7 @@ the clock at the top's input ports, the scan links between clock gate branches, 
 that moved a whole port by its worst path, and cells that do nothing for the function. The
 baseline is the ``make signoff`` run at 837fa78 (``runs/signoff-837fa78.rst``), the result the
 ``make signoff`` run at fb37d63 (``runs/signoff-fb37d63.rst``). The release run at 90a42c2
-(``runs/signoff-90a42c2.rst``) rebuilt the same layouts and gave the same figures, with every
+(``runs/signoff-90a42c2.rst``) gave the same recorded figures, with every
 own check passing in one run.
 
 Before and after

@@ -40,10 +40,13 @@ BIST netlist, test tables             67, 10
 Figures
 -------
 
-Every figure equals the fb37d63 run's, as the flow is deterministic at pinned thread counts:
+Every recorded figure equals the fb37d63 run's:
 the sign-off figures that ``--record`` wrote to ``runs/signoff.csv`` left the committed file
-unchanged, and the excerpts in ``runs/excerpts/90a42c2/`` differ from those of fb37d63 only in
-run names, folder paths and step times.
+unchanged. The excerpts in ``runs/excerpts/90a42c2/`` of cell count, flat timing, hold trace, port
+skew and reset timing differ from those of fb37d63 only in run names, folder paths and step
+times; the level verdict excerpts also differ in the lock line, the check counts and times, and
+the budgets excerpt in two lines that were not read. The layouts' DEFs were not compared with
+fb37d63's, whose build is gone.
 
 ==================== ========= ======== ======== ====== ======== =====================
 Level                Setup SS  Hold FF  Power    Drop   Cells    Verdict

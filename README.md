@@ -10,7 +10,7 @@ exactly two cycles.
 
 ![Routed slice: partitions, macros, cell areas and the top's signal wires](doc/figures/slice_layout.png)
 
-The routed slice of the `make signoff` run at commit fb37d63 (the same layout as 90a42c2), drawn from the levels' DEFs by
+The routed slice of the `make signoff` run at commit fb37d63 (whose figures the release run at 90a42c2 repeats), drawn from the levels' DEFs by
 `make layout-pictures`: partitions light grey, macros blue, standard-cell areas sand, and the
 top's signal wires on M2 to M7, without the supply grid. The four banks stand in a row, control
 sits at the south centre, and the top's clock tree is drawn in `doc/figures/clock_tree.png`.
@@ -20,7 +20,7 @@ sits at the south centre, and the top's clock tree is drawn in `doc/figures/cloc
 Release 1.4 is the `make signoff` run at commit 90a42c2, from a fresh clone with `build/` empty
 and the lock beside it, and the views of its `make handoff` step. It gave **SIGNOFF PASS at all
 three levels** (`llc_bank` 27 checks, `llc_ctrl` 27, `llc_slice` 29, the lock among them) and
-every own script and fault case passed in the same run. Its layouts and figures equal those of
+every own script and fault case passed in the same run. Its recorded figures equal those of
 the earlier run at fb37d63, whose hand-off step had failed on a full disk.
 `runs/signoff-90a42c2.rst` records the run, and `runs/area-power.rst` compares the layout with
 release 1.3 (the run at 837fa78). The landing checks at 90a42c2 in a clean clone with an empty
