@@ -3,7 +3,7 @@
 # The partitions are built and signed off side by side, and the top is laid
 # out while they are judged. The top's run reads their reports for the
 # levels check, so it comes last. Every step's wall time goes to
-# build/signoff_steps.txt.
+# build/signoff_steps.txt, which each run starts afresh with its commit line.
 
 .PHONY: signoff signoff-partitions signoff-levels signoff-own signoff-own-partitions
 .PHONY: signoff-llc_bank signoff-llc_ctrl signoff-llc_slice
@@ -25,7 +25,7 @@ SIGNOFF_RUN_llc_slice = signoff run signoff/llc_slice.toml -j 8 --record
 # not run its goals in parallel
 signoff-partitions:
 	mkdir -p $(dir $(SIGNOFF_STEPS))
-	echo "commit $$(git rev-parse --short HEAD) started $$(date -u +%FT%TZ)" >> $(SIGNOFF_STEPS)
+	echo "commit $$(git rev-parse --short HEAD) started $$(date -u +%FT%TZ)" > $(SIGNOFF_STEPS)
 	$(MAKE) handoff-llc_bank > build/signoff_handoff-llc_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) handoff-llc_ctrl > build/signoff_handoff-llc_ctrl.log 2>&1 & ctrl=$$!; \
 	start=$$(date +%s); wait $$bank; bank_status=$$?; wait $$ctrl; ctrl_status=$$?; \
@@ -83,8 +83,9 @@ signoff-own: signoff-levels
 	for check in $(OWN_TOP_CHECKS); do \
 	  $(call timed_step,$$check,$(MAKE) $(OWN_SKIP) TARGET_LEVELS="$(CHECK_LEVELS)" $$check > build/signoff_$$check.log 2>&1) || failed="$$failed $$check"; \
 	done; \
+	current=$$(awk '/^commit /{run=""; seen=1} seen{run=run $$0 "\n"} END{printf "%s", run}' $(SIGNOFF_STEPS)); \
 	for step in signoff-own-partitions check-session-ir-llc_slice check-session-ir-faults; do \
-	  grep -q "^$$step .* exit 0" $(SIGNOFF_STEPS) || failed="$$failed $$step"; \
+	  printf "%s" "$$current" | grep -q "^$$step .* exit 0$$" || failed="$$failed $$step"; \
 	done; \
 	for level in llc_bank llc_ctrl llc_slice; do \
 	  tail -n 1 build/signoff_$$level.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff-$$level"; \
