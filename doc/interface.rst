@@ -98,9 +98,12 @@ Output                               Value between transfers
 req_credit, rsp_valid, qry_valid     low
 rsp_kind, rsp_data, rsp_src, rsp_id  zero
 qry_kind, qry_addr, qry_qid          those of the last query, zero after a core reset
-wdat_ready                           high while the write data buffer has a free beat
+wdat_ready                           high while two or more beats of the write data buffer
+                                     are free, and in alternate cycles while one is free
 cfg_ack                              low
-cfg_rdata                            that of the last acknowledge, which is zero for a write
+cfg_rdata                            that of the last acknowledge, which is zero for a write,
+                                     or of an access that a register reset cut at its
+                                     acknowledge (see Resets)
 ring_out_data                        ``ring_in_data`` of two cycles earlier
 scan_out                             the last flop of each chain, with no meaning outside shift
 ==================================== ==========================================================
@@ -166,11 +169,12 @@ Op  Name       Data beats   Response
 === ========== ============ ======================================================================
 
 Write data has no ID. Beats belong to WRITE and FILL_DATA requests in request order, two beats
-each, beat 0 (bytes 0 to 31) first. Beats may arrive before or after their request. A request
-never holds up the request port while it waits for its beats. It waits at the head of the queue
-instead, and the slice dispatches a WRITE or FILL_DATA only once both of its beats are in the
-buffer. A WRITE whose 64 byte enables are all set is a full write, and any other WRITE a partial
-write, which changes only the enabled bytes.
+each, beat 0 (bytes 0 to 31) first. ``wdat_be[i]`` enables byte i of the beat,
+``wdat_data[8i+7:8i]``. Beats may arrive before or after their request. A request never holds up
+the request port while it waits for its beats. It waits at the head of the queue instead, and the
+slice dispatches a WRITE or FILL_DATA only once both of its beats are in the buffer. A WRITE
+whose 64 byte enables are all set is a full write, and any other WRITE a partial write, which
+changes only the enabled bytes. FILL_DATA writes the whole line, whatever its byte enables.
 
 Responses
 ---------
@@ -245,9 +249,10 @@ Victim choice
 
 The replacement policy is two-level eviction priority over NRU, as described in "Improving
 Inclusive Cache Performance with Two-level Eviction Priority", section III-A. Each way of a set
-has an eviction-priority bit (EPB) in its tag entry and an NRU used bit. A READ or WRITE hit and
-a fill set the way's used bit, and if that makes all 16 used bits of the set 1, the other 15
-are cleared.
+has an eviction-priority bit (EPB) in its tag entry and an NRU used bit. A READ or WRITE hit
+sets the way's used bit, and a fill sets it when its FILL_DATA is written. If that makes all 16
+used bits of the set 1, the other 15 are cleared. A present answer marks the way used by the
+same rule.
 
 The search skips ways reserved by another fill of the set and ways already found present for
 this fill, and takes:
@@ -257,7 +262,8 @@ this fill, and takes:
 3. else, among valid ways with EPB 0, the first whose used bit is 0, or else the first of them.
 
 A search always finds a way, because at most seven other fills can reserve ways in the set and
-at most two ways are excluded, which leaves seven of the sixteen.
+at most two ways are excluded, which leaves seven of the sixteen. A way answered present stays
+reserved for its fill until that fill's next search, which releases it and marks it used.
 
 Queries
 ~~~~~~~
@@ -276,7 +282,8 @@ Bits     Field
 [5:0]    query ID
 [7:6]    kind (0 presence answer, 1 invalidation acknowledge)
 [8]      present
-[9]      inner_dirty (the snoop network wrote the inner caches' modified data to memory)
+[9]      inner_dirty (the snoop network wrote the inner caches' modified data to memory);
+         ignored in a presence answer
 [10]     even parity over [5:0] (the XOR of [5:0] and [10] is 0)
 [11]     even parity over [9:6]
 ======== ============================================================================
@@ -388,7 +395,7 @@ order is free, the testbench must accept every outcome listed.
        query on ``qry_valid`` is answered RETRY. One dispatched between the FILL and that query may be
        looked up or answered RETRY (the order is free).
    * - READ of a candidate that was answered present
-     - The candidate is released by the answer. A READ dispatched four or more cycles after the
+     - The answer releases the candidate to READs. A READ dispatched four or more cycles after the
        answer is on ``qry_rsp`` is looked up normally. One dispatched earlier may get either
        outcome.
    * - WRITE of a line under query or eviction
@@ -399,8 +406,9 @@ order is free, the testbench must accept every outcome listed.
      - Looked up as usual, so it misses (WRITE_MISS, data dropped). Rule 6 keeps inner caches from
        sending it.
    * - FILL of a line that is present, or whose fill is open
-     - RETRY, and ``err_protocol`` is set. The RETRY of a FILL leaves as a fill step, at I+7 of
-       that step.
+     - RETRY, and ``err_protocol`` is set. The RETRY of a FILL of a present line leaves as a fill
+       step, at I+7 of that step. A FILL of a line whose fill is open, or whose earlier refused
+       FILL still waits for its RETRY, is answered RETRY at I+7 of its own dispatch.
    * - FILL_DATA for a line with no FILL_READY sent
      - Data dropped, ``err_protocol`` set, no response.
    * - Two FILLs to one set, in any cycles
@@ -449,13 +457,19 @@ request             queue empty, ``req_credit`` low   eight ``req_credit`` pulse
                                                       The ring stop starts from zero credits.
 write data          ``wdat_ready`` low                ``wdat_ready`` high, buffer empty
 response            ``rsp_valid`` low,                slice holds 16 credits.
-                    ``rsp_credit`` ignored            The receiver starts with empty buffers.
+                    ``rsp_credit`` ignored while      The receiver starts with empty buffers.
+                    ``rst_n`` is low
 query               ``qry_valid`` low,                slice holds 8 credits.
                     ``qry_credit``, ``qry_rsp_valid`` The snoop network drops open queries.
-                    ignored
+                    ignored while ``rst_n`` is low
 register port       access held (see below)           held access completes
-ring                zeros go east                     two-cycle pass-through
+ring                zeros while the synchronized      two-cycle pass-through
+                    reset is asserted, then the
+                    two-cycle pass-through
 =================== ================================= =========================================
+
+After ``rst_n`` rises, ``rsp_credit``, ``qry_credit`` and ``qry_rsp_valid`` come only for transfers
+and queries sent after the reset.
 
 The first request may be sent in the cycle after the first ``req_credit`` pulse is seen, and the
 first write beat in the first cycle that ``wdat_ready`` is high. The testbench should send one of
@@ -463,8 +477,8 @@ each in those cycles. It must not depend on the exact number of cycles from ``rs
 first credit, which is about 68.
 
 Both ring stages are cleared while the synchronized core reset is asserted, so
-``ring_out_data`` is zero from a few cycles after ``rst_n`` falls until two cycles after the
-synchronized reset is released. At all other times it equals ``ring_in_data`` of exactly two
+``ring_out_data`` is zero from the first ``clk`` edge after ``rst_n`` falls until two cycles after
+the synchronized reset is released. At all other times it equals ``ring_in_data`` of exactly two
 cycles earlier.
 
 Register reset and the register port across a core reset
@@ -479,17 +493,21 @@ request low. A write whose request the core side had seen is done, and one it ha
 not done, so no write is done twice or lost half-way. The requester must start its access again
 after the reset. An access started in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises is
 served normally, only later by the few cycles that the core side needs to return to idle. A
-register reset does not touch the core clock domain, its traffic or its register values.
+request raised while ``cfg_rst_n`` is low and still high after its release is served once; one
+raised and dropped inside the reset is not done. A register reset at the edge that would raise
+``cfg_ack`` leaves that access's read data (zero for a write) on ``cfg_rdata``. A register reset
+does not touch the core clock domain, its traffic or its register values.
 
 An access started while ``rst_n`` is low, or during the sweep, is held and acknowledged after the
-sweep ends, with the values after the reset.
+sweep ends, with the values after the reset. An access in flight when ``rst_n`` falls is
+acknowledged once, and a read may return values from before or after the reset.
 
 Registers
 ---------
 
-The registers are 32 bits wide at byte addresses on ``cfg_addr``. Unmapped addresses read 0, and
-writes to read-only registers are ignored. Every register is in the core clock domain and is
-cleared by ``rst_n``, apart from ``ID``.
+The registers are 32 bits wide at byte addresses on ``cfg_addr``. ``CONTROL`` reads 0. Addresses
+not in the table, unaligned ones included, read 0, and writes to read-only registers are ignored.
+Every register is in the core clock domain and is cleared by ``rst_n``, apart from ``ID``.
 
 ======= ============= ====== ================================================================
 Address Name          Access Contents
@@ -511,7 +529,8 @@ Bit  Name          Meaning
 ==== ============= ==============================================================
 0    ready         the sweep after the last core reset has ended
 1    mbist_busy    a BIST run is in progress
-2    mbist_done    a BIST run has finished since the last core reset
+2    mbist_done    the last BIST run has finished; cleared when a run starts and
+                   by a core reset
 3    mbist_fail    at least one of the 77 fail bits is set
 4    err_parity    a query response had bad parity
 5    err_timeout   a tracker entry was older than 4,096 cycles

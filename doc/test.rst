@@ -66,7 +66,9 @@ Registers
 The register port is a four-phase handshake on ``cfg_clk`` (100 MHz), asynchronous to ``clk``.
 The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds them
 until ``cfg_ack`` rises, then drops ``cfg_req`` and waits for ``cfg_ack`` to fall. Read data is
-valid on ``cfg_rdata`` while ``cfg_ack`` is high and holds until the next acknowledge. The
+valid on ``cfg_rdata`` while ``cfg_ack`` is high and holds until the next acknowledge, or until a
+register reset at the edge that would raise ``cfg_ack`` loads that access's read data (Slice
+interface, section Register reset and the register port across a core reset). The
 registers are 32 bits wide at byte addresses, and each access is done once in the ``clk``
 domain.
 
@@ -89,7 +91,8 @@ Bit   Name          Meaning
 ====  ============  ========================================================
 0     ready         the sweep after the last core reset has ended
 1     mbist_busy    a BIST run is in progress
-2     mbist_done    a BIST run has finished since the last core reset
+2     mbist_done    the last BIST run has finished; cleared when a run starts
+                    and by a core reset
 3     mbist_fail    at least one of the 77 fail bits is set
 4     err_parity    a query response had bad parity (sticky)
 5     err_timeout   a tracker entry was older than 4,096 cycles (sticky)
