@@ -681,8 +681,8 @@ models check and their results.
 Final figures
 -------------
 
-The make signoff run at 90a42c2 rebuilt every level from a fresh clone and signed each off whole,
-every level with its timing ECO:
+The make signoff run at 196a934 (release 1.5) rebuilt every level from a fresh clone and signed
+each off whole, every level with its timing ECO:
 
 ========================= ========= ======== ======== ========= ====== ===============
 Level                     Setup SS  Hold FF  Power    Drop      Cells  Verdict
@@ -695,9 +695,9 @@ flat, every level         +55.7 ps  +12.5 ps n/a      n/a       n/a    n/a
 
 The top's slack is timed on the partitions' views; the top was laid out on their budget views.
 The drop is the worst rail's, against 1% in a partition and 2% at the top, and
-``runs/excerpts/90a42c2/`` holds the reports' verdict lines. Every own check and fault case
-passed in the same run, and its figures equal those of the earlier run at fb37d63, whose hand-off
-step had failed on a full disk. ``runs/signoff-90a42c2.rst`` has the whole account.
+``runs/excerpts/196a934/`` holds the reports' verdict lines. Every own check and fault case
+passed in the same run, and its figures equal those of the runs at 90a42c2 and fb37d63, from
+which the tables of this plan were written. ``runs/signoff-196a934.rst`` has the whole account.
 
 Known weaknesses
 ----------------

@@ -52,6 +52,10 @@ make signoff at 90a42c2     llc_bank  signed off    +29.2      0       +12.5  n/
 make signoff at 90a42c2     llc_ctrl  signed off    +47.4      0       +12.0  n/a                   0       2,254           signoff-90a42c2.rst
 make signoff at 90a42c2     llc_slice signed off    +145.1     0       +14.2  n/a                   0       3,466           signoff-90a42c2.rst
 make signoff at 90a42c2     all       flat timing   +55.7      0       +12.5  n/a                   n/a     n/a             signoff-90a42c2.rst
+make signoff at 196a934     llc_bank  signed off    +29.2      0       +12.5  n/a                   0       3,225           signoff-196a934.rst
+make signoff at 196a934     llc_ctrl  signed off    +47.4      0       +12.0  n/a                   0       2,254           signoff-196a934.rst
+make signoff at 196a934     llc_slice signed off    +145.1     0       +14.2  n/a                   0       3,466           signoff-196a934.rst
+make signoff at 196a934     all       flat timing   +55.7      0       +12.5  n/a                   n/a     n/a             signoff-196a934.rst
 =========================== ========= ============= ========== ======= ====== ===================== ======= =============== ==============================
 
 Slack after the first placement rows is the flow's own, with ideal clocks; from the first route

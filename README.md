@@ -10,21 +10,21 @@ exactly two cycles.
 
 ![Routed slice: partitions, macros, cell areas and the top's signal wires](doc/figures/slice_layout.png)
 
-The routed slice of the `make signoff` run at commit fb37d63 (whose figures the release run at 90a42c2 repeats), drawn from the levels' DEFs by
-`make layout-pictures`: partitions light grey, macros blue, standard-cell areas sand, and the
+The routed slice of the `make signoff` run at commit fb37d63, drawn from the levels' DEFs by
+`make layout-pictures` (drawn again from the release run's DEFs, the picture is the same byte for
+byte): partitions light grey, macros blue, standard-cell areas sand, and the
 top's signal wires on M2 to M7, without the supply grid. The four banks stand in a row, control
 sits at the south centre, and the top's clock tree is drawn in `doc/figures/clock_tree.png`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the `make signoff` run at commit 90a42c2, from a fresh clone with `build/` empty
+Release 1.5 is the `make signoff` run at commit 196a934, from a fresh clone with `build/` empty
 and the lock beside it, and the views of its `make handoff` step. It gave **SIGNOFF PASS at all
 three levels** (`llc_bank` 27 checks, `llc_ctrl` 27, `llc_slice` 29, the lock among them) and
-every own script and fault case passed in the same run. Its recorded figures equal those of
-the earlier run at fb37d63, whose hand-off step had failed on a full disk.
-`runs/signoff-90a42c2.rst` records the run, and `runs/area-power.rst` compares the layout with
-release 1.3 (the run at 837fa78). The landing checks at 90a42c2 in a clean clone with an empty
-HOME gave 21 passed, 0 failed in 743 s.
+every own script and fault case passed in the same run, judged on that run's lines of the step
+table alone. Its recorded figures equal those of release 1.4 (the run at 90a42c2) and of the run
+at fb37d63, from which the tables below and in `doc/` were written; `runs/signoff-196a934.rst`
+records the run and what was compared, and `runs/area-power.rst` compares the layout with release 1.3 (the run at 837fa78).
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ HOME gave 21 passed, 0 failed in 743 s.
 
 ## Closed
 
-* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (90a42c2), with the bench
+* SIGNOFF PASS at every level in one `make signoff` from a fresh clone (196a934), with the bench
   and model locked, the lock passing at every level, and every own script and fault case passing;
 * the top's designed clock tree: a trunk to a hub and timed branches to every region, gate and
   partition (`runs/top-clock.rst`, the plan's Clocking section), insertion at FF 280.6 to 251.3 ps;
@@ -64,7 +64,11 @@ HOME gave 21 passed, 0 failed in 743 s.
   level's sign-off slack at least +12.0 ps (`runs/area-power.rst`);
 * the reset's recovery, removal and release timing at every level and mode (`make report-reset`);
 * neutral names for the equivalence include and target (`tools/equivalence.mk`,
-  `make equivalence-llc_bank`).
+  `make equivalence-llc_bank`);
+* `make signoff` judges each own step on the current run's lines of its step table alone;
+* the slice interface gives the ports across both resets, the write data ready, the register
+  read data and decode, and the victim choice's used bits and reservations in full
+  (`doc/interface.rst`).
 
 ## Open
 
@@ -89,7 +93,7 @@ folder and is never committed.
 | `.ci/run` | the landing checks: lock, design, bench, coverage and mutants at every level, the top synthesized on black-box partitions, the bank through placement, equivalence, floorplan and scan targets, early sign-off of every level, and the own checks on bad inputs that need no routed level |
 | `make handoff-llc_bank handoff-llc_ctrl` | the partitions from RTL to GDS, netlist, LEF, Liberty and budget views in `build/NAME/final/` |
 | `make gds-llc_slice` | the top on the partitions' budget views, to its timing ECO |
-| `make signoff` | every level rebuilt and signed off whole with `--record`, then flat timing, budgets, hand-off views and every own script with its fault cases; step times in `build/signoff_steps.txt` |
+| `make signoff` | every level rebuilt and signed off whole with `--record`, then flat timing, budgets, hand-off views and every own script with its fault cases; the run's step times in `build/signoff_steps.txt`, which each run starts afresh |
 | `make handoff` | every level's views for chip integration in `build/handoff/NAME/` (`doc/integration.rst`) |
 | `make report-cells`, `report-hold`, `report-reset` | cells by level and kind, the top's hold buffers by path, the reset's timing |
 | `make model` | the two Murphi protocol models (outside CI) |
