@@ -4,9 +4,10 @@ Whole sign-off from a fresh clone at 196a934 (release 1.5)
 ``make signoff`` ran at commit 196a934 in a fresh clone whose ``build/`` started empty, with the
 lock beside it, on this machine's 15 cores with the thread counts of ``signoff/signoff.mk``, from
 06:14:02 to 08:29:06 UTC on 2026-12-23 (135 minutes), and exited 0. The design, constraints and
-flow are those of release 1.4 (the run at 90a42c2, ``runs/signoff-90a42c2.rst``). Since then only
-the sign-off gate changed: each run starts its step table afresh, and the gate reads only the
-lines from the table's last commit line on. This run's table holds its own lines alone, and the
+flow are those of release 1.4 (the run at 90a42c2, ``runs/signoff-90a42c2.rst``). Since then the
+documents, the run records, the text of the open items and the sign-off gate changed; in the gate,
+each run starts its step table afresh and reads only the lines from the table's last commit line
+on. This run's table holds its own lines alone, and the
 gate found every step passed in them.
 
 The step table is ``runs/excerpts/196a934/steps.txt``:
