@@ -25,6 +25,8 @@ every own script and fault case passed in the same run, judged on that run's lin
 table alone. Its recorded figures equal those of release 1.4 (the run at 90a42c2) and of the run
 at fb37d63, from which the tables below and in `doc/` were written; `runs/signoff-196a934.rst`
 records the run and what was compared, and `runs/area-power.rst` compares the layout with release 1.3 (the run at 837fa78).
+The landing checks at db0c6df in a clean clone with an empty HOME gave 21 passed, 0 failed in
+793 s; after it only the README, the plan, the run records and the text of `tb/pending` changed.
 
 ## Targets and results
 
