@@ -50,7 +50,7 @@ excerpts in ``runs/excerpts/196a934/`` differ as follows, and in nothing else:
 * flat timing and budgets: the clone's folder name; hold trace and port skew: the folder name
   and their own run times;
 * cell count and reset timing: only the header line that names the run;
-* the step table: this run's times.
+* the step table: this run's commit line and times.
 
 On this run's build, after the run and not part of it: ``make layout-pictures`` drew the four
 layout pictures in ``doc/figures/`` byte for byte as committed from the run at fb37d63, and
