@@ -7,8 +7,7 @@ lock beside it, on this machine's 15 cores with the thread counts of ``signoff/s
 flow are those of release 1.4 (the run at 90a42c2, ``runs/signoff-90a42c2.rst``). Since then the
 documents, the run records, the text of the open items and the sign-off gate changed; in the gate,
 each run starts its step table afresh and reads only the lines from the table's last commit line
-on. This run's table holds its own lines alone, and the
-gate found every step passed in them.
+on. This run's table holds its own lines alone, and the gate found every step passed in them.
 
 The step table is ``runs/excerpts/196a934/steps.txt``:
 

@@ -24,7 +24,8 @@ three levels** (`llc_bank` 27 checks, `llc_ctrl` 27, `llc_slice` 29, the lock am
 every own script and fault case passed in the same run, judged on that run's lines of the step
 table alone. Its recorded figures equal those of release 1.4 (the run at 90a42c2) and of the run
 at fb37d63, from which the tables below and in `doc/` were written; `runs/signoff-196a934.rst`
-records the run and what was compared, and `runs/area-power.rst` compares the layout with release 1.3 (the run at 837fa78).
+records the run and what was compared, and `runs/area-power.rst` compares the layout with
+release 1.3 (the run at 837fa78).
 The landing checks at db0c6df in a clean clone with an empty HOME gave 21 passed, 0 failed in
 793 s; after it only the README, the plan, the run records and the text of `tb/pending` changed.
 
@@ -68,8 +69,8 @@ The landing checks at db0c6df in a clean clone with an empty HOME gave 21 passed
 * neutral names for the equivalence include and target (`tools/equivalence.mk`,
   `make equivalence-llc_bank`);
 * `make signoff` judges each own step on the current run's lines of its step table alone;
-* the slice interface gives the ports across both resets, the write data ready, the register
-  read data and decode, and the victim choice's used bits and reservations in full
+* the slice interface states what the ports do across both resets, when `wdat_ready` is high,
+  the register read data and decode, and the victim choice's used bits and reservations
   (`doc/interface.rst`).
 
 ## Open
